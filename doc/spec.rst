@@ -294,8 +294,9 @@ Map accumulation
 channel c and band b it computes ``pw = (i^2 + q^2) >> MAP_CFG.shift`` and adds
 it, saturating at 2^32 - 1, into word ``{half, lag[4:0], bin[2:0]}`` of SRAM
 (c, b), where half is the channel's summing half. In the first interval of a map
-the word is written, not added. The read-modify-write takes four cycles, and no
-address repeats within an interval, so no bypass is needed.
+the word is written, not added. The old word is read as the beat is squared and
+the sum is written five cycles later. No address repeats within an interval, so
+no bypass is needed.
 
 A map is ``MAP_CFG.intervals`` intervals (N, 1 to 255). Each band counts its
 intervals from its last header with ``dft_start`` set. A header with

@@ -13,3 +13,4 @@ corr_channel-4,place,0.086,0.000,-0.227,,,652143,39619
 corr_channel-4,cts,-0.108,-0.108,0.032,,,723033,41551
 neman_corr-2,synth,,,,,,,25142
 neman_corr-2,place,-3.240,-160.933,-0.697,,,631863,31822
+neman_corr-3,place,-0.054,-0.059,-0.710,,,636871,32156

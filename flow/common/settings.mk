@@ -12,7 +12,9 @@ STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 # The stock flow repairs one corner only, so placement and repair see slow and
 # fast, with each macro's own view in both.
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.03
+# Hold inside a partition reads a few ps worse in flat timing than alone, and
+# 30 ps of margin left nothing at sign-off.
+export HOLD_SLACK_MARGIN = 0.06
 
 # Synthesis
 # Mapping against the slow corner, where setup is judged. ABC's area script
@@ -41,6 +43,7 @@ export POST_PDN_TCL = $(FLOW_COMMON)/grid_check.tcl
 # and setup is repaired once it is done.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_COMMON)/resize.tcl
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too. Repair waits for the
@@ -51,6 +54,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
 
 # Fill cells only; decap cells in the fill step break Metal1 rules on IHP
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

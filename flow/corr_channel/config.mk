@@ -41,7 +41,7 @@ export PDN_TCL = $(CHANNEL_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_RESIZE_TCL = $(CHANNEL_FLOW)/resize.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/place.tcl
 
 # Clock tree

@@ -22,20 +22,30 @@ CHANNEL_FLOORPLAN_IN := $(CHANNEL_SETTINGS) \
 	$(addprefix flow/common/,make_tracks.tcl fastroute.tcl tapcell.tcl grid_check.tcl) \
 	$(addprefix flow/common/,scan.tcl pins.tcl macros.tcl power.tcl checks.tcl) \
 	flow/corr_channel/floorplan.tcl flow/corr_channel/macros.tcl flow/corr_channel/pdn.tcl
-CHANNEL_PLACE_IN := $(CHANNEL_SETTINGS) flow/corr_channel/resize.tcl flow/corr_channel/place.tcl
+CHANNEL_PLACE_IN := $(CHANNEL_SETTINGS) flow/common/scan.tcl flow/corr_channel/stitch.tcl \
+	flow/common/resize.tcl flow/corr_channel/place.tcl
 CHANNEL_CTS_IN := $(CHANNEL_SETTINGS) flow/corr_channel/clock.tcl
+CHANNEL_GRT_IN := $(CHANNEL_SETTINGS) flow/common/route.tcl
+CHANNEL_ROUTE_IN := $(CHANNEL_SETTINGS)
+CHANNEL_FINAL_IN := $(CHANNEL_SETTINGS)
 
 $(eval $(call orfs_stage,corr_channel,synth,,$(CHANNEL_SYNTH_IN),do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call orfs_stage,corr_channel,floorplan,synth,$(CHANNEL_FLOORPLAN_IN),do-floorplan))
 $(eval $(call orfs_stage,corr_channel,place,floorplan,$(CHANNEL_PLACE_IN),do-place))
 $(eval $(call orfs_stage,corr_channel,cts,place,$(CHANNEL_CTS_IN),do-cts))
+$(eval $(call orfs_stage,corr_channel,grt,cts,$(CHANNEL_GRT_IN),do-5_1_grt))
+$(eval $(call orfs_stage,corr_channel,route,grt,$(CHANNEL_ROUTE_IN),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call orfs_stage,corr_channel,final,route,$(CHANNEL_FINAL_IN),do-finish do-gds))
 
-.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-check channel-check-bad channel-figures channel-views channel-image channel-clean
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-check channel-check-bad channel-figures channel-views channel-image channel-clean
 
 channel-synth: build/corr_channel/stamps/synth.done
 channel-floorplan: build/corr_channel/stamps/floorplan.done
 channel-place: build/corr_channel/stamps/place.done
 channel-cts: build/corr_channel/stamps/cts.done
+channel-grt: build/corr_channel/stamps/grt.done
+channel-route: build/corr_channel/stamps/route.done
+channel-final: build/corr_channel/stamps/final.done
 
 # Floorplan and scan targets, held against the placed database
 channel-check: channel-place
@@ -58,17 +68,29 @@ channel-figures: channel-place
 	$(ORFS_corr_channel) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/figures.tcl RUN_LOG_NAME_STEM=figures \
 		FIGURES_STAGE=$(FIGURES_STAGE)
 
-# Early views for the top from the clock tree database, one corner a session:
-# with several loaded, every view gets the slow corner's clock-to-output.
-channel-views: build/corr_channel/views/corr_channel.lef
+# Hand-off views for the top: abstract and one Liberty view a corner, each
+# corner in a session of its own. They come from the routed database, or from
+# the clock tree database with VIEWS_SOURCE=4_cts so that CI can reach the top's
+# synthesis without routing the partition.
+VIEWS_SOURCE ?= 6_final
+VIEWS_STAGE := $(if $(filter 4_cts,$(VIEWS_SOURCE)),cts,final)
+CHANNEL_VIEWS_DIR := $(CHANNEL_WORK)/views
+channel-views: $(CHANNEL_VIEWS_DIR)/corr_channel.lef
 
-build/corr_channel/views/corr_channel.lef: build/corr_channel/stamps/cts.done
+$(CHANNEL_VIEWS_DIR)/source.hash: FORCE build/corr_channel/stamps/$(VIEWS_STAGE).done
 	@mkdir -p $(@D)
+	@{ cat build/corr_channel/stamps/$(VIEWS_STAGE).hash; echo $(VIEWS_SOURCE); cat flow/corr_channel/views.tcl; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHANNEL_VIEWS_DIR)/corr_channel.lef: $(CHANNEL_VIEWS_DIR)/source.hash
+	rm -f $@
 	for corner in fast typ slow; do \
-		$(ORFS_corr_channel) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=$$corner; \
-		cp $(CHANNEL_RESULTS)/corr_channel_$$corner.lib $(@D)/; \
+		$(ORFS_corr_channel) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/corr_channel/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_SOURCE=$(VIEWS_SOURCE) \
+			VIEWS_DIR=$(CHANNEL_ROOT)/$(CHANNEL_VIEWS_DIR); \
 	done
-	cp $(CHANNEL_RESULTS)/corr_channel.lef $@
+	test -s $(CHANNEL_VIEWS_DIR)/corr_channel_fast.lib -a -s $(CHANNEL_VIEWS_DIR)/corr_channel_typ.lib \
+		-a -s $(CHANNEL_VIEWS_DIR)/corr_channel_slow.lib -a -s $@
 
 channel-image: channel-place
 	$(ORFS_corr_channel) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/image.tcl RUN_LOG_NAME_STEM=image

@@ -24,20 +24,29 @@ TOP_SYNTH_IN := $(TOP_SETTINGS) $(TOP_VIEWS) $(sort $(wildcard rtl/top/*.sv)) \
 TOP_FLOORPLAN_IN := $(TOP_SETTINGS) $(wildcard flow/common/*.tcl) \
 	flow/neman_corr/outline.tcl flow/neman_corr/floorplan.tcl flow/neman_corr/pins.tcl \
 	flow/neman_corr/macros.tcl flow/neman_corr/pdn.tcl flow/neman_corr/grid.tcl
-TOP_PLACE_IN := $(TOP_SETTINGS) flow/neman_corr/stitch.tcl flow/neman_corr/place.tcl
+TOP_PLACE_IN := $(TOP_SETTINGS) flow/common/scan.tcl flow/common/resize.tcl flow/neman_corr/stitch.tcl flow/neman_corr/place.tcl
 TOP_CTS_IN := $(TOP_SETTINGS) flow/neman_corr/clock.tcl
+TOP_GRT_IN := $(TOP_SETTINGS) flow/common/route.tcl flow/common/macros.tcl flow/neman_corr/antenna.tcl
+TOP_ROUTE_IN := $(TOP_SETTINGS)
+TOP_FINAL_IN := $(TOP_SETTINGS)
 
 $(eval $(call orfs_stage,neman_corr,synth,,$(TOP_SYNTH_IN),do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call orfs_stage,neman_corr,floorplan,synth,$(TOP_FLOORPLAN_IN),do-floorplan))
 $(eval $(call orfs_stage,neman_corr,place,floorplan,$(TOP_PLACE_IN),do-place))
 $(eval $(call orfs_stage,neman_corr,cts,place,$(TOP_CTS_IN),do-cts))
+$(eval $(call orfs_stage,neman_corr,grt,cts,$(TOP_GRT_IN),do-5_1_grt))
+$(eval $(call orfs_stage,neman_corr,route,grt,$(TOP_ROUTE_IN),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call orfs_stage,neman_corr,final,route,$(TOP_FINAL_IN),do-finish do-gds))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-figures top-image top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-figures top-image top-clean
 
 top-synth: build/neman_corr/stamps/synth.done
 top-floorplan: build/neman_corr/stamps/floorplan.done
 top-place: build/neman_corr/stamps/place.done
 top-cts: build/neman_corr/stamps/cts.done
+top-grt: build/neman_corr/stamps/grt.done
+top-route: build/neman_corr/stamps/route.done
+top-final: build/neman_corr/stamps/final.done
 
 # Cell counts, area and slack of the placed top
 top-figures: top-place
@@ -50,4 +59,4 @@ top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/stamps
 
 # The partition's views come from its own build
-build/neman_corr/stamps/synth.hash: build/corr_channel/views/corr_channel.lef
+build/neman_corr/stamps/synth.hash: $(CHANNEL_VIEWS)/corr_channel.lef

@@ -39,6 +39,7 @@ module async_fifo #(
     logic [ADDR_WIDTH:0]   rd_bin;
     logic [ADDR_WIDTH:0]   rd_bin_next;
     logic [ADDR_WIDTH:0]   rd_gray;
+    logic [DEPTH-1:0]      rd_select;
     logic [ADDR_WIDTH:0]   wr_gray_sync;
     logic [ADDR_WIDTH:0]   wr_gray_seen;
     logic                  rd_empty;
@@ -93,7 +94,15 @@ module async_fifo #(
     // read side
     assign rd_empty = (rd_gray == wr_gray_seen);
     assign rd_valid = !rd_empty && !rd_clear;
-    assign rd_data = mem[rd_bin[ADDR_WIDTH-1:0]];
+    // The head word is picked by a one-hot copy of the read address, so that the word
+    // reaches the reader through one AND-OR level.
+    always_comb begin
+        rd_data = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            rd_data = rd_data | (mem[i] & {WIDTH{rd_select[i]}});
+        end
+    end
+
     assign rd_pop = rd_valid && rd_ready;
     assign rd_bin_next = rd_bin + 1'b1;
 
@@ -101,12 +110,15 @@ module async_fifo #(
         if (!rd_rst_n) begin
             rd_bin <= '0;
             rd_gray <= '0;
+            rd_select <= DEPTH'(1);
         end else if (rd_clear) begin
             rd_bin <= '0;
             rd_gray <= '0;
+            rd_select <= DEPTH'(1);
         end else if (rd_pop) begin
             rd_bin <= rd_bin_next;
             rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+            rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
         end
     end
 

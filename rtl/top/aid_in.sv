@@ -53,7 +53,8 @@ module aid_in (
 
     logic [WORD-1:0] fifo [8];
     logic [2:0]      wr_ptr;
-    logic [2:0]      rd_ptr;
+    logic [7:0]      rd_select;
+    logic [WORD-1:0] head_word;
     logic [3:0]      fill;
     logic            fifo_full;
     logic            fifo_empty;
@@ -98,10 +99,18 @@ module aid_in (
         end
     end
 
+    // head word, picked by a one-hot read pointer
+    always_comb begin
+        head_word = '0;
+        for (int i = 0; i < 8; i++) begin
+            head_word = head_word | (fifo[i] & {WORD{rd_select[i]}});
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wr_ptr <= '0;
-            rd_ptr <= '0;
+            rd_select <= 8'd1;
             fill <= '0;
             overflow <= 1'b0;
         end else begin
@@ -109,7 +118,7 @@ module aid_in (
                 wr_ptr <= wr_ptr + 1'b1;
             end
             if (load) begin
-                rd_ptr <= rd_ptr + 1'b1;
+                rd_select <= {rd_select[6:0], rd_select[7]};
             end
             if (push && !load) begin
                 fill <= fill + 1'b1;
@@ -134,7 +143,7 @@ module aid_in (
         end else begin
             reject <= 1'b0;
             if (load) begin
-                {work_ch, work_band, work_kind, work_illegal, work_target, work_value} <= fifo[rd_ptr];
+                {work_ch, work_band, work_kind, work_illegal, work_target, work_value} <= head_word;
             end
             case (state)
                 S_IDLE: begin

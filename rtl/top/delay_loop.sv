@@ -63,11 +63,13 @@ module delay_loop (
     // L1 chips per u/256 of delay, times 2^32
     localparam logic [19:0] L1_STEP_SCALE = 20'd419430;
 
-    typedef enum logic [3:0] {
+    typedef enum logic [4:0] {
         IDLE,
         ERROR,
         MAGNITUDE,
         MULTIPLY,
+        SUBTRACT_LOW,
+        SUBTRACT_HIGH,
         UPDATE,
         WRITE_CORR_L1,
         WRITE_CORR_L5,
@@ -94,14 +96,27 @@ module delay_loop (
     logic [1:0]              next_job;
     logic                    next_valid;
     logic [1:0]              job_ch;
+    logic [3:0]              job_select;
+    logic [31:0]             corr_job;
     logic [12:0]             job_edge;
     logic signed [14:0]      error;
     logic                    stepping;
     logic signed [35:0]      multiplicand;
     logic [19:0]             multiplier;
     logic signed [35:0]      product;
+    logic [17:0]             product_low;
+    logic [17:0]             product_high;
+    logic [17:0]             high_addend;
+    logic                    high_carry;
+    logic [15:0]             corr_upper;
+    logic [16:0]             difference_low;
+    logic signed [32:0]      corr_sum;
     logic                    reserved_l1;
     logic                    reserved_l5;
+
+    // The slot answer comes late in the cycle, so the skipped-step count keeps its
+    // successor ready and the answer only picks it.
+    logic [7:0]              steps_skipped_next;
 
     // channel selection, a rewrite of the correction first
     always_comb begin
@@ -132,12 +147,21 @@ module delay_loop (
     assign step_l1 = clamp_step(40'(product));
     assign step_l5 = clamp_step(40'(error) <<< 22);
 
-    // rate correction, saturating
-    logic signed [31:0] corr_now;
-    logic signed [32:0] corr_sum;
+    // Product, shifted and added one multiplier bit a cycle. The sum is kept in two halves,
+    // and the carry and upper addend of one cycle are added in the next, so the product
+    // is whole once a cycle without an addend has passed.
+    logic [35:0] addend;
+    logic [18:0] low_sum;
+    assign addend = multiplier[0] ? multiplicand : 36'd0;
+    assign low_sum = {1'b0, product_low} + {1'b0, addend[17:0]};
+    assign product = {product_high, product_low};
+
+    // Rate correction, saturating; corr - (product >>> 8) is taken in two halves.
+    logic [32:0] correction;
+    logic [16:0] difference_high;
     logic signed [31:0] corr_next;
-    assign corr_now = corr[job_ch];
-    assign corr_sum = 33'(corr_now) - 33'(product >>> 8);
+    assign correction = 33'(product >>> 8);
+    assign difference_high = {corr_upper[15], corr_upper} - correction[32:16] - {16'd0, difference_low[16]};
     assign corr_next = (corr_sum[32] == corr_sum[31]) ? corr_sum[31:0]
                      : corr_sum[32] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
 
@@ -145,15 +169,26 @@ module delay_loop (
     logic [23:0] target_next;
     assign target_next = ((state == WRITE_STEP_L5) ? l1_count : l5_count) + {8'd0, loop_lead};
 
+    // The size test is made on the error as it is formed, a cycle ahead of its use.
     logic signed [14:0] error_negated;
+    logic signed [14:0] error_next;
+    logic               step_large;
+    logic               step_large_next;
     assign error_negated = -error;
-
-    logic step_large;
-    assign step_large = error >= $signed({2'b0, loop_step_min})
-                     || error <= -$signed({2'b0, loop_step_min});
+    assign error_next = $signed({2'b0, job_edge}) - $signed({2'b0, loop_target});
+    assign step_large_next = error_next >= $signed({2'b0, loop_step_min})
+                          || error_next <= -$signed({2'b0, loop_step_min});
 
     logic cancel;
-    assign cancel = clear[job_ch] && state != IDLE && state != RELEASE_L1 && state != RELEASE_L5;
+    assign cancel = |(clear & job_select) && state != IDLE && state != RELEASE_L1 && state != RELEASE_L5;
+
+    // the job's correction, picked by a one-hot copy of its channel
+    always_comb begin
+        corr_job = '0;
+        for (int c = 0; c < 4; c++) begin
+            corr_job = corr_job | (corr[c] & {32{job_select[c]}});
+        end
+    end
 
     logic got_l1;
     logic got_l5;
@@ -203,8 +238,10 @@ module delay_loop (
                 pending_edge[est_ch] <= est_edge_l5;
             end
 
-            if (state == UPDATE && !cancel) begin
-                corr[job_ch] <= corr_next;
+            for (int c = 0; c < 4; c++) begin
+                if (state == UPDATE && !cancel && job_select[c]) begin
+                    corr[c] <= corr_next;
+                end
             end
 
             for (int c = 0; c < 4; c++) begin
@@ -217,23 +254,18 @@ module delay_loop (
         end
     end
 
-    // job sequence
+    // Job sequence. A cleared channel cancels its job here; the datapath registers below
+    // are not held by the cancel, because a cancelled job's values are never used again.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             job_ch <= '0;
+            job_select <= '0;
             job_edge <= '0;
-            error <= '0;
-            stepping <= 1'b0;
-            multiplicand <= '0;
-            multiplier <= '0;
-            product <= '0;
             reserved_l1 <= 1'b0;
             reserved_l5 <= 1'b0;
-            ctl_addr <= '0;
-            ctl_wdata <= '0;
-            arm_target <= '0;
             steps_skipped <= '0;
+            steps_skipped_next <= 8'd1;
         end else if (cancel) begin
             // drop the job; slots reserved and not armed are handed back
             reserved_l1 <= reserved_l1 || got_l1;
@@ -253,10 +285,11 @@ module delay_loop (
                 IDLE: begin
                     if (next_valid) begin
                         job_ch <= next_job;
+                        for (int c = 0; c < 4; c++) begin
+                            job_select[c] <= next_job == 2'(c);
+                        end
                         job_edge <= pending_edge[next_job];
                         if (corr_dirty[next_job]) begin
-                            ctl_addr <= REG_L1_LOOP_CORR;
-                            ctl_wdata <= 32'($signed(corr[next_job]) >>> 2);
                             state <= WRITE_CORR_L1;
                         end else begin
                             state <= ERROR;
@@ -265,49 +298,35 @@ module delay_loop (
                 end
 
                 ERROR: begin
-                    error <= $signed({2'b0, job_edge}) - $signed({2'b0, loop_target});
                     state <= MAGNITUDE;
                 end
 
                 MAGNITUDE: begin
-                    stepping <= step_large;
-                    if (step_large) begin
-                        error <= error_negated;
-                        multiplicand <= 36'(error_negated);
-                        multiplier <= L1_STEP_SCALE;
-                    end else begin
-                        multiplicand <= 36'(error);
-                        multiplier <= {4'd0, loop_gain};
-                    end
-                    product <= '0;
                     state <= MULTIPLY;
                 end
 
-                // shift and add, one multiplier bit a cycle
                 MULTIPLY: begin
                     if (multiplier == 20'd0 && stepping) begin
                         state <= RESERVE_L1;
                     end else if (multiplier == 20'd0) begin
-                        state <= UPDATE;
-                    end else begin
-                        if (multiplier[0]) begin
-                            product <= product + multiplicand;
-                        end
-                        multiplicand <= multiplicand <<< 1;
-                        multiplier <= multiplier >> 1;
+                        state <= SUBTRACT_LOW;
                     end
                 end
 
+                SUBTRACT_LOW: begin
+                    state <= SUBTRACT_HIGH;
+                end
+
+                SUBTRACT_HIGH: begin
+                    state <= UPDATE;
+                end
+
                 UPDATE: begin
-                    ctl_addr <= REG_L1_LOOP_CORR;
-                    ctl_wdata <= 32'(corr_next >>> 2);
                     state <= WRITE_CORR_L1;
                 end
 
                 WRITE_CORR_L1: begin
                     if (ctl_gnt) begin
-                        ctl_addr <= REG_L5_LOOP_CORR;
-                        ctl_wdata <= corr[job_ch];
                         state <= WRITE_CORR_L5;
                     end
                 end
@@ -324,7 +343,8 @@ module delay_loop (
                         reserved_l1 <= 1'b1;
                         state <= RESERVE_L5;
                     end else begin
-                        steps_skipped <= steps_skipped + 8'd1;
+                        steps_skipped <= steps_skipped_next;
+                        steps_skipped_next <= steps_skipped + 8'd2;
                         state <= IDLE;
                     end
                 end
@@ -332,33 +352,28 @@ module delay_loop (
                 RESERVE_L5: begin
                     if (res_ok) begin
                         reserved_l5 <= 1'b1;
-                        ctl_addr <= REG_L1_PEND_STEP;
-                        ctl_wdata <= step_l1;
                         state <= WRITE_STEP_L1;
                     end else begin
-                        steps_skipped <= steps_skipped + 8'd1;
+                        steps_skipped <= steps_skipped_next;
+                        steps_skipped_next <= steps_skipped + 8'd2;
                         state <= RELEASE_L1;
                     end
                 end
 
                 WRITE_STEP_L1: begin
                     if (ctl_gnt) begin
-                        ctl_addr <= REG_L5_PEND_STEP;
-                        ctl_wdata <= step_l5;
                         state <= WRITE_STEP_L5;
                     end
                 end
 
                 WRITE_STEP_L5: begin
                     if (ctl_gnt) begin
-                        arm_target <= target_next;
                         state <= ARM_L1;
                     end
                 end
 
                 ARM_L1: begin
                     reserved_l1 <= 1'b0;
-                    arm_target <= target_next;
                     state <= ARM_L5;
                 end
 
@@ -383,6 +398,113 @@ module delay_loop (
 
                 default: begin
                     state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // error, product, correction and the values written over ctl_
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error <= '0;
+            step_large <= 1'b0;
+            stepping <= 1'b0;
+            multiplicand <= '0;
+            multiplier <= '0;
+            product_low <= '0;
+            product_high <= '0;
+            high_addend <= '0;
+            high_carry <= 1'b0;
+            corr_upper <= '0;
+            difference_low <= '0;
+            corr_sum <= '0;
+            ctl_addr <= '0;
+            ctl_wdata <= '0;
+            arm_target <= '0;
+        end else begin
+            case (state)
+                // loaded on every idle cycle; used only when the job is a rewrite
+                IDLE: begin
+                    ctl_addr <= REG_L1_LOOP_CORR;
+                    ctl_wdata <= 32'($signed(corr[next_job]) >>> 2);
+                end
+
+                ERROR: begin
+                    error <= error_next;
+                    step_large <= step_large_next;
+                end
+
+                MAGNITUDE: begin
+                    stepping <= step_large;
+                    if (step_large) begin
+                        error <= error_negated;
+                        multiplicand <= 36'(error_negated);
+                        multiplier <= L1_STEP_SCALE;
+                    end else begin
+                        multiplicand <= 36'(error);
+                        multiplier <= {4'd0, loop_gain};
+                    end
+                    product_low <= '0;
+                    product_high <= '0;
+                    high_addend <= '0;
+                    high_carry <= 1'b0;
+                end
+
+                // shift and add, one multiplier bit a cycle
+                MULTIPLY: begin
+                    product_low <= low_sum[17:0];
+                    high_addend <= addend[35:18];
+                    high_carry <= low_sum[18];
+                    product_high <= product_high + high_addend + {17'd0, high_carry};
+                    multiplicand <= multiplicand <<< 1;
+                    multiplier <= multiplier >> 1;
+                end
+
+                SUBTRACT_LOW: begin
+                    corr_upper <= corr_job[31:16];
+                    difference_low <= {1'b0, corr_job[15:0]} - {1'b0, correction[15:0]};
+                end
+
+                SUBTRACT_HIGH: begin
+                    corr_sum <= {difference_high, difference_low[15:0]};
+                end
+
+                UPDATE: begin
+                    ctl_addr <= REG_L1_LOOP_CORR;
+                    ctl_wdata <= 32'(corr_next >>> 2);
+                end
+
+                WRITE_CORR_L1: begin
+                    if (ctl_gnt) begin
+                        ctl_addr <= REG_L5_LOOP_CORR;
+                        ctl_wdata <= corr_job;
+                    end
+                end
+
+                // loaded whether or not the slot is granted, since a refused step writes nothing
+                RESERVE_L5: begin
+                    ctl_addr <= REG_L1_PEND_STEP;
+                    ctl_wdata <= step_l1;
+                end
+
+                WRITE_STEP_L1: begin
+                    if (ctl_gnt) begin
+                        ctl_addr <= REG_L5_PEND_STEP;
+                        ctl_wdata <= step_l5;
+                    end
+                end
+
+                WRITE_STEP_L5: begin
+                    if (ctl_gnt) begin
+                        arm_target <= target_next;
+                    end
+                end
+
+                ARM_L1: begin
+                    arm_target <= target_next;
+                end
+
+                default: begin
                 end
             endcase
         end

@@ -110,6 +110,8 @@ module edge_est #(
 
     // current job
     logic [1:0]       job_ch;
+    logic [3:0]       job_select;
+    logic [3:0]       finish_select;
     logic             job_half;
     logic             job_swapped;
     logic             job_overrun;
@@ -165,12 +167,12 @@ module edge_est #(
     logic               operand_carry;
     logic               high_valid;
     logic               high_to_acc;
+    logic [19:0]        high_a;
     logic [19:0]        high_b;
     logic               high_carry;
     logic [20:0]        low_sum;
     logic [19:0]        high_sum;
     logic               adder_idle;
-    logic               load_a;
     logic               acc_clear;
 
     // slot selection
@@ -277,8 +279,24 @@ module edge_est #(
     logic [12:0] edge_sum;
 
     assign offset_flat = offset;
-    assign epoch_l1 = slot_epoch_l1[job_ch];
-    assign epoch_l5 = slot_epoch_l5[job_ch];
+
+    // the job's epochs and offsets, picked by the one-hot channel
+    logic [23:0] offset_l1;
+    logic [23:0] offset_l5;
+
+    always_comb begin
+        epoch_l1 = '0;
+        epoch_l5 = '0;
+        offset_l1 = '0;
+        offset_l5 = '0;
+        for (int c = 0; c < 4; c++) begin
+            epoch_l1 = epoch_l1 | (slot_epoch_l1[c] & {24{job_select[c]}});
+            epoch_l5 = epoch_l5 | (slot_epoch_l5[c] & {24{job_select[c]}});
+            offset_l1 = offset_l1 | (offset_flat[2 * c] & {24{job_select[c]}});
+            offset_l5 = offset_l5 | (offset_flat[2 * c + 1] & {24{job_select[c]}});
+        end
+    end
+
     assign wrap_high = acc >= HALF_MODULUS;
     assign wrap_low = acc < -HALF_MODULUS;
 
@@ -293,10 +311,10 @@ module edge_est #(
         case (step[2:0])
             3'd0:    place_term = epoch_l5;
             3'd1:    place_term = {11'd0, result_l5};
-            3'd2:    place_term = offset_flat[{job_ch, 1'b0}];
+            3'd2:    place_term = offset_l1;
             3'd3:    place_term = epoch_l1;
             3'd4:    place_term = cal_l1;
-            3'd5:    place_term = offset_flat[{job_ch, 1'b1}];
+            3'd5:    place_term = offset_l5;
             3'd6:    place_term = {10'd0, result_l1, 1'b0};
             default: place_term = {12'd0, result_l1[12:1]};
         endcase
@@ -400,16 +418,11 @@ module edge_est #(
         endcase
     end
 
-    // The second operand is needed only in the cycle after the issue, so it loads on
-    // every cycle. The first is loaded only while the adder is idle, in the states that
-    // do not accumulate, and so stays put for both halves.
-    assign load_a = adder_idle && (state == SPREAD || state == THRESHOLD || state == DENOMINATOR
-                                || state == NUMERATOR || state == DIVIDE);
-
-    // adder stages
+    // Adder stages. The operand registers load on every cycle and only the issue bit
+    // says whether they hold an addition; the upper halves move on with the low half.
     assign low_sum = {1'b0, low_to_acc ? acc[19:0] : operand_a[19:0]} + {1'b0, operand_b[19:0]}
                    + {20'd0, operand_carry};
-    assign high_sum = (high_to_acc ? acc[39:20] : operand_a[39:20]) + high_b + {19'd0, high_carry};
+    assign high_sum = (high_to_acc ? acc[39:20] : high_a) + high_b + {19'd0, high_carry};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -420,31 +433,32 @@ module edge_est #(
             operand_carry <= 1'b0;
             high_valid <= 1'b0;
             high_to_acc <= 1'b0;
+            high_a <= '0;
             high_b <= '0;
             high_carry <= 1'b0;
         end else begin
             low_valid <= issue;
             high_valid <= low_valid;
             low_to_acc <= issue_to_acc;
+            operand_a <= issue_a;
             operand_b <= issue_b;
             operand_carry <= issue_carry;
-            if (load_a) begin
-                operand_a <= issue_a;
-            end
-            if (low_valid) begin
-                high_to_acc <= low_to_acc;
-                high_b <= operand_b[39:20];
-                high_carry <= low_sum[20];
-            end
+            high_to_acc <= low_to_acc;
+            high_a <= operand_a[39:20];
+            high_b <= operand_b[39:20];
+            high_carry <= low_sum[20];
         end
     end
 
-    // Accumulator. An addition that does not accumulate keeps its first operand in
-    // operand_a until its high half is done, because nothing is issued behind it.
+    // accumulator, and the trial of the division step in the adder
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc <= '0;
+            trial_kept <= '0;
         end else begin
+            if (low_valid) begin
+                trial_kept <= operand_a[31:0];
+            end
             if (acc_clear) begin
                 acc <= '0;
             end else begin
@@ -467,6 +481,8 @@ module edge_est #(
         if (!rst_n) begin
             state <= IDLE;
             job_ch <= '0;
+            job_select <= '0;
+            finish_select <= '0;
             job_half <= 1'b0;
             job_swapped <= 1'b0;
             job_overrun <= 1'b0;
@@ -489,7 +505,6 @@ module edge_est #(
             cross_low <= '0;
             cross_high <= '0;
             divisor <= '0;
-            trial_kept <= '0;
             quotient <= '0;
             result_l1 <= '0;
             result_l5 <= '0;
@@ -498,7 +513,7 @@ module edge_est #(
             result_nf_l1 <= 1'b0;
             result_nf_l5 <= 1'b0;
         end else begin
-            if (clear[job_ch]) begin
+            if (|(clear & job_select)) begin
                 job_stale <= 1'b1;
             end
 
@@ -514,9 +529,15 @@ module edge_est #(
             end
 
             case (state)
+                // the peak search restarts from zero, cleared here whether or not a job starts
                 IDLE: begin
+                    reference <= '0;
+                    peak_bin <= '0;
                     if (next_valid) begin
                         job_ch <= next_job;
+                        for (int c = 0; c < 4; c++) begin
+                            job_select[c] <= next_job == 2'(c);
+                        end
                         job_half <= slot_half[next_job];
                         job_swapped <= slot_swapped[next_job];
                         job_overrun <= slot_overrun[next_job];
@@ -527,8 +548,6 @@ module edge_est #(
                         issue_index <= '0;
                         return_index <= '0;
                         reads_expected <= PEAK_READS;
-                        reference <= '0;
-                        peak_bin <= '0;
                     end
                 end
 
@@ -632,7 +651,6 @@ module edge_est #(
                             quotient <= {quotient[7:0], !divide_negative};
                         end
                         if (issue) begin
-                            trial_kept <= trial[31:0];
                             step_open <= 1'b1;
                             if (step_open) begin
                                 step <= step + 4'd1;
@@ -698,11 +716,13 @@ module edge_est #(
                         end
                     end else if (adder_idle) begin
                         step_open <= 1'b0;
+                        finish_select <= job_select;
                         state <= FINISH;
                     end
                 end
 
                 FINISH: begin
+                    finish_select <= '0;
                     state <= IDLE;
                 end
 
@@ -739,20 +759,22 @@ module edge_est #(
             loop_valid <= 1'b0;
             rd_valid <= 1'b0;
 
+            // the channel's results, enabled by a one-hot copy of the job taken as it finishes
+            for (int c = 0; c < 4; c++) begin
+                if (finish_select[c] && !job_stale && !clear[c]) begin
+                    edge_l1[c] <= result_l1;
+                    edge_l5[c] <= result_l5;
+                    iono[c] <= acc[37:14];
+                    peak_l1[c] <= result_peak_l1;
+                    peak_l5[c] <= result_peak_l5;
+                    not_found_l1[c] <= result_nf_l1;
+                    not_found_l5[c] <= result_nf_l5;
+                    est_count[c] <= est_count[c] + 16'd1;
+                end
+            end
+
             if (state == FINISH) begin
-                if (!job_stale && !clear[job_ch]) begin
-                    edge_l1[job_ch] <= result_l1;
-                    edge_l5[job_ch] <= result_l5;
-                    iono[job_ch] <= acc[37:14];
-                    peak_l1[job_ch] <= result_peak_l1;
-                    peak_l5[job_ch] <= result_peak_l5;
-                    not_found_l1[job_ch] <= result_nf_l1;
-                    not_found_l5[job_ch] <= result_nf_l5;
-                    for (int c = 0; c < 4; c++) begin
-                        if (job_ch == 2'(c)) begin
-                            est_count[c] <= est_count[c] + 16'd1;
-                        end
-                    end
+                if (!job_stale && !(|(clear & job_select))) begin
                     loop_valid <= 1'b1;
                     loop_ch <= job_ch;
                     loop_edge_l5 <= result_l5;

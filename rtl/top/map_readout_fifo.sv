@@ -30,6 +30,7 @@ module map_readout_fifo #(
 
     // core side
     logic [ADDR_BITS:0] write_bin;
+    logic [DEPTH-1:0]   write_select;
     logic [ADDR_BITS:0] write_gray;
     logic [ADDR_BITS:0] read_gray_core;
     logic [ADDR_BITS:0] read_bin_core;
@@ -107,8 +108,18 @@ module map_readout_fifo #(
     // write side
     assign read_bin_core = to_bin(read_gray_core);
     assign wcount = write_bin - read_bin_core;
-    assign write_full = wcount[ADDR_BITS];
     assign wblocked = !linked || clear_request_core || clear_ack;
+
+    // Full, as it stood a cycle ago. The writer starts a word only while every word in
+    // flight has room, so neither this nor the present count ever refuses one; the flag is
+    // a guard, and as a register it keeps the count's fanout off the writer's credit.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_full <= 1'b0;
+        end else begin
+            write_full <= wcount[ADDR_BITS];
+        end
+    end
 
     logic write_enable;
     assign write_enable = wvalid && !wblocked && !write_full && !clear_request_core;
@@ -117,20 +128,27 @@ module map_readout_fifo #(
         if (!rst_n) begin
             write_bin <= '0;
             write_gray <= '0;
+            write_select <= DEPTH'(1);
         end else if (clear_request_core) begin
             write_bin <= '0;
             write_gray <= '0;
+            write_select <= DEPTH'(1);
         end else if (write_enable) begin
             write_bin <= write_bin + 1'b1;
             write_gray <= (write_bin + 1'b1) ^ ((write_bin + 1'b1) >> 1);
+            write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
         end
     end
 
     // Storage has no reset: the pointers qualify every word, and a word the host side
     // reads in the cycles before it sees a core reset stays the word that was written.
+    // Words are picked by a one-hot copy of the write address, which keeps the binary
+    // pointer, and the count taken from it, off the storage enables.
     always_ff @(posedge clk) begin
-        if (write_enable) begin
-            storage[write_bin[ADDR_BITS-1:0]] <= wdata;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (write_enable && write_select[i]) begin
+                storage[i] <= wdata;
+            end
         end
     end
 

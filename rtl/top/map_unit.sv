@@ -1,11 +1,11 @@
 // Map accumulation into the eight map memories, one per channel and band.
 // One assigned channel at a time is offered dft_ready, on every other cycle, and the
 // beat it gives is squared in a pipeline that shares its multipliers between I and Q.
-// The old word is read from the square stage and the sum written three cycles later;
+// The old word is read from the square stage and the sum written five cycles later;
 // because beats enter only on even cycles, a read never meets a write. The estimator
 // and the readout borrow any memory that the pipeline leaves free in a cycle, each
-// its own, with data two cycles after their grant. Interval counts and the half swap are decided
-// as a beat is taken.
+// its own, with data two cycles after their grant. Interval counts and the half swap are
+// decided in the cycle after a beat is taken, before the next beat can be.
 module map_unit #(
     parameter int LAGS = neman_pkg::LAGS
 ) (
@@ -89,6 +89,22 @@ module map_unit #(
     logic [15:0]      take_i;
     logic [15:0]      take_q;
 
+    // decision stage, the taken beat one cycle later
+    logic             decide_valid;
+    logic             decide_hdr;
+    logic             decide_start;
+    logic [1:0]       decide_ch;
+    logic             decide_band;
+    logic [4:0]       decide_lag;
+    logic [2:0]       decide_bin;
+    logic [15:0]      decide_i;
+    logic [15:0]      decide_q;
+    logic             decide_free;
+    logic [7:0]       decide_next;
+    logic             decide_first;
+    logic             decide_enough;
+    logic             decide_last;
+
     // magnitude stage
     logic             mag_valid;
     logic [1:0]       mag_ch;
@@ -98,7 +114,6 @@ module map_unit #(
     logic             mag_end;
     logic             mag_swapped;
     logic             mag_overrun;
-    logic [15:0]      mag_i;
     logic [15:0]      mag_q;
 
     // I products, Q waiting for the multipliers
@@ -113,7 +128,6 @@ module map_unit #(
     logic [15:0]      iprod_high;
     logic [15:0]      iprod_cross;
     logic [15:0]      iprod_low;
-    logic [15:0]      iprod_q;
 
     // Q products, I squared
     logic             qprod_valid;
@@ -163,10 +177,32 @@ module map_unit #(
     logic             power_overrun;
     logic [31:0]      power_value;
 
+    // old word selected, then the low half of the sum
+    logic [7:0]       power_pick;
+    logic             merge_valid;
+    logic [1:0]       merge_ch;
+    logic             merge_band;
+    logic [8:0]       merge_addr;
+    logic             merge_end;
+    logic             merge_swapped;
+    logic             merge_overrun;
+    logic [31:0]      merge_old;
+    logic [31:0]      merge_value;
+    logic             carry_valid;
+    logic [1:0]       carry_ch;
+    logic             carry_band;
+    logic [8:0]       carry_addr;
+    logic             carry_end;
+    logic             carry_swapped;
+    logic             carry_overrun;
+    logic [15:0]      carry_low;
+    logic             carry_bit;
+    logic [15:0]      carry_old_high;
+    logic [15:0]      carry_value_high;
+
     // write
     logic             write_valid;
     logic [1:0]       write_ch;
-    logic             write_band;
     logic [8:0]       write_addr;
     logic             write_end;
     logic             write_swapped;
@@ -190,10 +226,10 @@ module map_unit #(
     logic [7:0][31:0] mem_rdata;
     logic [7:0][31:0] mem_capture;
     logic [7:0]       map_busy;
-    logic [2:0]       est_select_d1;
-    logic [2:0]       est_select_d2;
-    logic [2:0]       rd_select_d1;
-    logic [2:0]       rd_select_d2;
+    logic [7:0]       est_select_d1;
+    logic [7:0]       est_select_d2;
+    logic [7:0]       rd_select_d1;
+    logic [7:0]       rd_select_d2;
     logic             est_gnt_d1;
     logic             rd_gnt_d1;
 
@@ -264,12 +300,42 @@ module map_unit #(
         end
     end
 
-    // interval counting and swap decision
+    // The readout's state is sampled as the beat is taken, so the swap sees it as it
+    // stood then.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decide_valid <= 1'b0;
+            decide_hdr <= '0;
+            decide_start <= '0;
+            decide_ch <= '0;
+            decide_band <= '0;
+            decide_lag <= '0;
+            decide_bin <= '0;
+            decide_i <= '0;
+            decide_q <= '0;
+            decide_free <= 1'b0;
+        end else begin
+            decide_valid <= take_valid;
+            decide_hdr <= take_hdr;
+            decide_start <= take_start;
+            decide_ch <= take_ch;
+            decide_band <= take_band;
+            decide_lag <= take_lag;
+            decide_bin <= take_bin;
+            decide_i <= take_i;
+            decide_q <= take_q;
+            decide_free <= !read_busy[take_ch] || readout_done[take_ch];
+        end
+    end
+
+    // Interval counting and swap decision. The counts are read and compared as the beat is
+    // taken, and acted on in the decision stage; the next beat is taken no earlier than the
+    // cycle after that, so it sees the counts written.
     logic [7:0] intervals_needed;
     logic [7:0] own_count;
     logic [7:0] own_next;
     logic [7:0] other_count;
-    logic       take_bin_beat;
+    logic       decide_bin_beat;
     logic       interval_end;
     logic       map_end;
     logic       readout_free;
@@ -279,10 +345,25 @@ module map_unit #(
     assign own_count = intervals[{take_ch, take_band}];
     assign other_count = intervals[{take_ch, !take_band}];
     assign own_next = (own_count == 8'hFF) ? own_count : own_count + 8'd1;
-    assign take_bin_beat = take_valid && !take_hdr;
-    assign interval_end = take_bin_beat && take_lag == LAST_LAG && take_bin == 3'd7;
-    assign map_end = interval_end && own_next >= intervals_needed && other_count >= intervals_needed;
-    assign readout_free = !read_busy[take_ch] || readout_done[take_ch];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decide_next <= '0;
+            decide_first <= 1'b0;
+            decide_enough <= 1'b0;
+            decide_last <= 1'b0;
+        end else begin
+            decide_next <= own_next;
+            decide_first <= own_count == 8'd0;
+            decide_enough <= own_next >= intervals_needed && other_count >= intervals_needed;
+            decide_last <= take_lag == LAST_LAG && take_bin == 3'd7;
+        end
+    end
+
+    assign decide_bin_beat = decide_valid && !decide_hdr;
+    assign interval_end = decide_bin_beat && decide_last;
+    assign map_end = interval_end && decide_enough;
+    assign readout_free = decide_free;
     assign swap = map_end && readout_free;
 
     // An assignment restarts the channel's sequence and overrun flag. The halves and a
@@ -308,30 +389,32 @@ module map_unit #(
                 end
             end
 
-            if (take_valid && take_hdr) begin
-                epoch[{take_ch, take_band}] <= {take_i[7:0], take_q};
-                if (take_start) begin
-                    intervals[{take_ch, take_band}] <= 8'd0;
+            if (decide_valid && decide_hdr) begin
+                epoch[{decide_ch, decide_band}] <= {decide_i[7:0], decide_q};
+                if (decide_start) begin
+                    intervals[{decide_ch, decide_band}] <= 8'd0;
                 end
             end
 
             if (interval_end) begin
                 if (map_end) begin
-                    intervals[{take_ch, 1'b0}] <= 8'd0;
-                    intervals[{take_ch, 1'b1}] <= 8'd0;
+                    intervals[{decide_ch, 1'b0}] <= 8'd0;
+                    intervals[{decide_ch, 1'b1}] <= 8'd0;
                 end else begin
-                    intervals[{take_ch, take_band}] <= own_next;
+                    intervals[{decide_ch, decide_band}] <= decide_next;
                 end
             end
 
-            if (map_end) begin
-                sequence_number[take_ch] <= sequence_number[take_ch] + 8'd1;
-                if (swap) begin
-                    half[take_ch] <= ~half[take_ch];
-                    read_busy[take_ch] <= 1'b1;
-                    dropped[take_ch] <= 1'b0;
-                end else begin
-                    dropped[take_ch] <= 1'b1;
+            for (int c = 0; c < 4; c++) begin
+                if (map_end && decide_ch == 2'(c)) begin
+                    sequence_number[c] <= sequence_number[c] + 8'd1;
+                    if (swap) begin
+                        half[c] <= ~half[c];
+                        read_busy[c] <= 1'b1;
+                        dropped[c] <= 1'b0;
+                    end else begin
+                        dropped[c] <= 1'b1;
+                    end
                 end
             end
         end
@@ -346,15 +429,19 @@ module map_unit #(
             square_valid <= 1'b0;
             sum_valid <= 1'b0;
             power_valid <= 1'b0;
+            merge_valid <= 1'b0;
+            carry_valid <= 1'b0;
             write_valid <= 1'b0;
         end else begin
-            mag_valid <= take_bin_beat;
+            mag_valid <= decide_bin_beat;
             iprod_valid <= mag_valid;
             qprod_valid <= iprod_valid;
             square_valid <= qprod_valid;
             sum_valid <= square_valid;
             power_valid <= sum_valid;
-            write_valid <= power_valid;
+            merge_valid <= power_valid;
+            carry_valid <= merge_valid;
+            write_valid <= carry_valid;
         end
     end
 
@@ -364,7 +451,17 @@ module map_unit #(
     logic [15:0] multiplier_high;
     logic [15:0] multiplier_cross;
     logic [15:0] multiplier_low;
-    assign multiplier_in = iprod_valid ? iprod_q : mag_i;
+    logic [15:0] decide_mag_i;
+    assign decide_mag_i = decide_i[15] ? 16'(-decide_i) : decide_i;
+
+    // operand register: |I| as the beat enters the magnitude stage, |Q| as it leaves
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiplier_in <= '0;
+        end else begin
+            multiplier_in <= mag_valid ? mag_q : decide_mag_i;
+        end
+    end
     assign multiplier_high = multiplier_in[15:8] * multiplier_in[15:8];
     assign multiplier_cross = multiplier_in[15:8] * multiplier_in[7:0];
     assign multiplier_low = multiplier_in[7:0] * multiplier_in[7:0];
@@ -374,11 +471,22 @@ module map_unit #(
     assign square_from_iprod = {iprod_high, 16'd0} + {7'd0, iprod_cross, 9'd0} + {16'd0, iprod_low};
     assign square_from_qprod = {qprod_high, 16'd0} + {7'd0, qprod_cross, 9'd0} + {16'd0, qprod_low};
 
-    // saturating accumulate, or a plain write in the first interval
+    // Saturating accumulate, or a plain write in the first interval, where the old word is
+    // taken as zero. The old word is picked by a one-hot register and the sum is taken in
+    // two halves.
     logic [31:0] old_word;
-    logic [32:0] accumulated;
-    assign old_word = mem_capture[{power_ch, power_band}];
-    assign accumulated = {1'b0, old_word} + {1'b0, power_value};
+    logic [16:0] low_sum;
+    logic [16:0] high_sum;
+
+    always_comb begin
+        old_word = '0;
+        for (int m = 0; m < 8; m++) begin
+            old_word = old_word | (mem_capture[m] & {32{power_pick[m]}});
+        end
+    end
+
+    assign low_sum = {1'b0, merge_old[15:0]} + {1'b0, merge_value[15:0]};
+    assign high_sum = {1'b0, carry_old_high} + {1'b0, carry_value_high} + {16'd0, carry_bit};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -389,7 +497,6 @@ module map_unit #(
             mag_end <= '0;
             mag_swapped <= '0;
             mag_overrun <= '0;
-            mag_i <= '0;
             mag_q <= '0;
             iprod_ch <= '0;
             iprod_band <= '0;
@@ -401,7 +508,6 @@ module map_unit #(
             iprod_high <= '0;
             iprod_cross <= '0;
             iprod_low <= '0;
-            iprod_q <= '0;
             qprod_ch <= '0;
             qprod_band <= '0;
             qprod_addr <= '0;
@@ -438,23 +544,40 @@ module map_unit #(
             power_swapped <= '0;
             power_overrun <= '0;
             power_value <= '0;
+            power_pick <= '0;
+            merge_ch <= '0;
+            merge_band <= '0;
+            merge_addr <= '0;
+            merge_end <= '0;
+            merge_swapped <= '0;
+            merge_overrun <= '0;
+            merge_old <= '0;
+            merge_value <= '0;
+            carry_ch <= '0;
+            carry_band <= '0;
+            carry_addr <= '0;
+            carry_end <= '0;
+            carry_swapped <= '0;
+            carry_overrun <= '0;
+            carry_low <= '0;
+            carry_bit <= '0;
+            carry_old_high <= '0;
+            carry_value_high <= '0;
             write_ch <= '0;
-            write_band <= '0;
             write_addr <= '0;
             write_end <= '0;
             write_swapped <= '0;
             write_overrun <= '0;
             write_data <= '0;
         end else begin
-            mag_ch <= take_ch;
-            mag_band <= take_band;
-            mag_addr <= {half[take_ch], take_lag, take_bin};
-            mag_first <= own_count == 8'd0;
+            mag_ch <= decide_ch;
+            mag_band <= decide_band;
+            mag_addr <= {half[decide_ch], decide_lag, decide_bin};
+            mag_first <= decide_first;
             mag_end <= map_end;
             mag_swapped <= swap;
-            mag_overrun <= dropped[take_ch];
-            mag_i <= take_i[15] ? 16'(-take_i) : take_i;
-            mag_q <= take_q[15] ? 16'(-take_q) : take_q;
+            mag_overrun <= dropped[decide_ch];
+            mag_q <= decide_q[15] ? 16'(-decide_q) : decide_q;
 
             iprod_ch <= mag_ch;
             iprod_band <= mag_band;
@@ -466,7 +589,6 @@ module map_unit #(
             iprod_high <= multiplier_high;
             iprod_cross <= multiplier_cross;
             iprod_low <= multiplier_low;
-            iprod_q <= mag_q;
 
             qprod_ch <= iprod_ch;
             qprod_band <= iprod_band;
@@ -507,19 +629,39 @@ module map_unit #(
             power_swapped <= sum_swapped;
             power_overrun <= sum_overrun;
             power_value <= sum_power >> power_shift;
+            for (int m = 0; m < 8; m++) begin
+                power_pick[m] <= {sum_ch, sum_band} == 3'(m);
+            end
 
-            write_ch <= power_ch;
-            write_band <= power_band;
-            write_addr <= power_addr;
-            write_end <= power_end;
-            write_swapped <= power_swapped;
-            write_overrun <= power_overrun;
-            if (power_first) begin
-                write_data <= power_value;
-            end else if (accumulated[32]) begin
+            merge_ch <= power_ch;
+            merge_band <= power_band;
+            merge_addr <= power_addr;
+            merge_end <= power_end;
+            merge_swapped <= power_swapped;
+            merge_overrun <= power_overrun;
+            merge_old <= power_first ? 32'd0 : old_word;
+            merge_value <= power_value;
+
+            carry_ch <= merge_ch;
+            carry_band <= merge_band;
+            carry_addr <= merge_addr;
+            carry_end <= merge_end;
+            carry_swapped <= merge_swapped;
+            carry_overrun <= merge_overrun;
+            carry_low <= low_sum[15:0];
+            carry_bit <= low_sum[16];
+            carry_old_high <= merge_old[31:16];
+            carry_value_high <= merge_value[31:16];
+
+            write_ch <= carry_ch;
+            write_addr <= carry_addr;
+            write_end <= carry_end;
+            write_swapped <= carry_swapped;
+            write_overrun <= carry_overrun;
+            if (high_sum[16]) begin
                 write_data <= 32'hFFFF_FFFF;
             end else begin
-                write_data <= accumulated[31:0];
+                write_data <= {high_sum[15:0], carry_low};
             end
         end
     end
@@ -560,23 +702,34 @@ module map_unit #(
     assign est_memory = {est_ch, est_band};
     assign rd_memory = {rd_ch, rd_band};
 
-    always_comb begin
-        for (int s = 0; s < 8; s++) begin
-            map_busy[s] = (square_valid && {square_ch, square_band} == 3'(s))
-                       || (write_valid && {write_ch, write_band} == 3'(s));
+    // The pipeline's read and write memories are decoded a stage early, one bit each.
+    logic [7:0] square_hit;
+    logic [7:0] write_hit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_hit <= '0;
+            write_hit <= '0;
+        end else begin
+            for (int m = 0; m < 8; m++) begin
+                square_hit[m] <= qprod_valid && {qprod_ch, qprod_band} == 3'(m);
+                write_hit[m] <= carry_valid && {carry_ch, carry_band} == 3'(m);
+            end
         end
     end
+
+    assign map_busy = square_hit | write_hit;
 
     assign est_gnt = est_req && !map_busy[est_memory];
     assign rd_gnt = rd_req && !map_busy[rd_memory] && !(est_req && est_memory == rd_memory);
 
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            mem_we[s] = write_valid && {write_ch, write_band} == 3'(s);
+            mem_we[s] = write_hit[s];
             mem_ce[s] = map_busy[s] || (est_gnt && est_memory == 3'(s)) || (rd_gnt && rd_memory == 3'(s));
-            if (mem_we[s]) begin
+            if (write_hit[s]) begin
                 mem_addr[s] = write_addr;
-            end else if (square_valid && {square_ch, square_band} == 3'(s)) begin
+            end else if (square_hit[s]) begin
                 mem_addr[s] = square_addr;
             end else if (est_req && est_memory == 3'(s)) begin
                 mem_addr[s] = est_addr;
@@ -629,17 +782,25 @@ module map_unit #(
             rd_select_d1 <= '0;
             rd_select_d2 <= '0;
         end else begin
-            est_select_d1 <= est_memory;
+            for (int m = 0; m < 8; m++) begin
+                est_select_d1[m] <= est_memory == 3'(m);
+                rd_select_d1[m] <= rd_memory == 3'(m);
+            end
             est_select_d2 <= est_select_d1;
-            rd_select_d1 <= rd_memory;
             rd_select_d2 <= rd_select_d1;
         end
     end
 
-    assign est_rdata = mem_capture[est_select_d2];
-    assign rd_rdata = mem_capture[rd_select_d2];
+    always_comb begin
+        est_rdata = '0;
+        rd_rdata = '0;
+        for (int m = 0; m < 8; m++) begin
+            est_rdata = est_rdata | (mem_capture[m] & {32{est_select_d2[m]}});
+            rd_rdata = rd_rdata | (mem_capture[m] & {32{rd_select_d2[m]}});
+        end
+    end
 
-    assign busy = |offer || take_valid || mag_valid || iprod_valid || qprod_valid || square_valid
-        || sum_valid || power_valid || write_valid || done_valid;
+    assign busy = |offer || take_valid || decide_valid || mag_valid || iprod_valid || qprod_valid
+        || square_valid || sum_valid || power_valid || merge_valid || carry_valid || write_valid || done_valid;
 
 endmodule

@@ -85,6 +85,7 @@ module reg_port (
     localparam logic [7:0] A_LOOP_LEAD = 8'h0D;
     localparam logic [7:0] A_DROP_COUNT = 8'h0E;
     localparam logic [7:0] A_LOOP_STATUS = 8'h0F;
+    localparam logic [7:0] A_OFFSET = 8'h20;
 
     typedef enum logic [1:0] {
         H_IDLE,
@@ -136,8 +137,16 @@ module reg_port (
     logic [13:4]      status;
     logic [13:4]      status_set;
     logic [13:4]      status_clear;
-    logic [1:0]       est_ch;
     logic [23:0]      offset_word [8];
+
+    // The access address is decoded as it is taken, one bit per top register, estimator
+    // channel and word, and offset word. The decode reads the held command, so it lies
+    // inside the crossing's delay bound like the copy into acc_addr.
+    logic [15:0]      hit_top;
+    logic             hit_est;
+    logic [3:0]       hit_est_ch;
+    logic [3:0]       hit_est_word;
+    logic [7:0]       hit_offset;
 
     // host pin registers
     always_ff @(posedge host_clk or negedge host_rst_n) begin
@@ -250,6 +259,11 @@ module reg_port (
             acc_we <= 1'b0;
             acc_addr <= '0;
             acc_wdata <= '0;
+            hit_top <= '0;
+            hit_est <= 1'b0;
+            hit_est_ch <= '0;
+            hit_est_word <= '0;
+            hit_offset <= '0;
             assign_todo <= '0;
         end else begin
             case (core_state)
@@ -258,6 +272,17 @@ module reg_port (
                         acc_we <= cmd_we;
                         acc_addr <= cmd_addr;
                         acc_wdata <= cmd_wdata;
+                        for (int r = 0; r < 16; r++) begin
+                            hit_top[r] <= cmd_addr == 8'(r);
+                        end
+                        hit_est <= cmd_addr[7:4] == 4'h1;
+                        for (int i = 0; i < 4; i++) begin
+                            hit_est_ch[i] <= cmd_addr[3:2] == 2'(i);
+                            hit_est_word[i] <= cmd_addr[1:0] == 2'(i);
+                        end
+                        for (int i = 0; i < 8; i++) begin
+                            hit_offset[i] <= cmd_addr == A_OFFSET + 8'(i);
+                        end
                         core_state <= C_DECODE;
                     end
                 end
@@ -271,7 +296,7 @@ module reg_port (
                         end else begin
                             core_state <= C_CHAN;
                         end
-                    end else if (acc_we && (acc_addr == A_ASSIGN)) begin
+                    end else if (acc_we && hit_top[A_ASSIGN[3:0]]) begin
                         assign_todo <= acc_wdata[3:0] ^ assigned;
                         core_state <= C_ASSIGN;
                     end else begin
@@ -356,38 +381,34 @@ module reg_port (
             loop_step_min <= 13'h100;
             loop_lead <= 16'd256;
         end else if (top_write) begin
-            case (acc_addr)
-                A_ASSIGN: begin
-                    assigned <= acc_wdata[3:0];
-                end
-                A_MAP_CFG: begin
-                    map_cfg <= acc_wdata[11:0];
-                end
-                A_SNAPSHOT: begin
-                    snap_l1 <= l1_count;
-                    snap_l5 <= l5_count;
-                end
-                A_CAL_L1: begin
-                    cal_l1 <= acc_wdata[23:0];
-                end
-                A_LOOP_ENABLE: begin
-                    loop_enable <= acc_wdata[3:0];
-                end
-                A_LOOP_TARGET: begin
-                    loop_target <= acc_wdata[12:0];
-                end
-                A_LOOP_GAIN: begin
-                    loop_gain <= acc_wdata[15:0];
-                end
-                A_LOOP_STEP_MIN: begin
-                    loop_step_min <= acc_wdata[12:0];
-                end
-                A_LOOP_LEAD: begin
-                    loop_lead <= acc_wdata[15:0];
-                end
-                default: begin
-                end
-            endcase
+            if (hit_top[A_ASSIGN[3:0]]) begin
+                assigned <= acc_wdata[3:0];
+            end
+            if (hit_top[A_MAP_CFG[3:0]]) begin
+                map_cfg <= acc_wdata[11:0];
+            end
+            if (hit_top[A_SNAPSHOT[3:0]]) begin
+                snap_l1 <= l1_count;
+                snap_l5 <= l5_count;
+            end
+            if (hit_top[A_CAL_L1[3:0]]) begin
+                cal_l1 <= acc_wdata[23:0];
+            end
+            if (hit_top[A_LOOP_ENABLE[3:0]]) begin
+                loop_enable <= acc_wdata[3:0];
+            end
+            if (hit_top[A_LOOP_TARGET[3:0]]) begin
+                loop_target <= acc_wdata[12:0];
+            end
+            if (hit_top[A_LOOP_GAIN[3:0]]) begin
+                loop_gain <= acc_wdata[15:0];
+            end
+            if (hit_top[A_LOOP_STEP_MIN[3:0]]) begin
+                loop_step_min <= acc_wdata[12:0];
+            end
+            if (hit_top[A_LOOP_LEAD[3:0]]) begin
+                loop_lead <= acc_wdata[15:0];
+            end
         end
     end
 
@@ -397,8 +418,12 @@ module reg_port (
             for (int i = 0; i < 8; i++) begin
                 offset_word[i] <= '0;
             end
-        end else if (top_write && (acc_addr[7:3] == 5'b00100)) begin
-            offset_word[acc_addr[2:0]] <= acc_wdata[23:0];
+        end else if (top_write) begin
+            for (int i = 0; i < 8; i++) begin
+                if (hit_offset[i]) begin
+                    offset_word[i] <= acc_wdata[23:0];
+                end
+            end
         end
     end
 
@@ -411,7 +436,7 @@ module reg_port (
 
     // sticky status; an event in the cycle of a clear is kept
     assign status_set = {map_overrun, aid_reject, aid_late, aid_overflow, 1'b0, l5_restart, l1_restart};
-    assign status_clear = (top_write && (acc_addr == A_STATUS_CLEAR)) ? acc_wdata[13:4] : '0;
+    assign status_clear = (top_write && hit_top[A_STATUS_CLEAR[3:0]]) ? acc_wdata[13:4] : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -421,40 +446,47 @@ module reg_port (
         end
     end
 
-    // top register reads
-    assign est_ch = acc_addr[3:2];
+    // Top register reads, an OR of the words whose decode bit is set. Unused addresses
+    // (0x03, 0x05 and the gaps) have no bit and read 0.
+    logic [31:0] est_word [4];
+    logic [31:0] offset_read;
 
     always_comb begin
-        top_rdata = '0;
-        case (acc_addr)
-            A_ID: top_rdata = ID;
-            A_ASSIGN: top_rdata = {28'd0, assigned};
-            A_STATUS: top_rdata = {18'd0, status, sts_running};
-            A_MAP_CFG: top_rdata = {20'd0, power_shift, map_intervals};
-            A_SNAP_L1: top_rdata = {8'd0, snap_l1};
-            A_SNAP_L5: top_rdata = {8'd0, snap_l5};
-            A_CAL_L1: top_rdata = {8'd0, cal_l1};
-            A_LOOP_ENABLE: top_rdata = {28'd0, loop_enable};
-            A_LOOP_TARGET: top_rdata = {19'd0, loop_target};
-            A_LOOP_GAIN: top_rdata = {16'd0, loop_gain};
-            A_LOOP_STEP_MIN: top_rdata = {19'd0, loop_step_min};
-            A_LOOP_LEAD: top_rdata = {16'd0, loop_lead};
-            A_DROP_COUNT: top_rdata = {16'd0, drop_l5, drop_l1};
-            A_LOOP_STATUS: top_rdata = {24'd0, steps_skipped};
-            default: begin
-                if (acc_addr[7:4] == 4'h1) begin
-                    case (acc_addr[1:0])
-                        2'd0: top_rdata = {19'd0, edge_l1[est_ch]};
-                        2'd1: top_rdata = {19'd0, edge_l5[est_ch]};
-                        2'd2: top_rdata = {8'd0, iono[est_ch]};
-                        default: top_rdata = {est_count[est_ch], 6'd0, not_found_l5[est_ch], not_found_l1[est_ch],
-                                              1'b0, peak_l5[est_ch], 1'b0, peak_l1[est_ch]};
-                    endcase
-                end else if (acc_addr[7:3] == 5'b00100) begin
-                    top_rdata = {8'd0, offset_word[acc_addr[2:0]]};
-                end
-            end
-        endcase
+        for (int w = 0; w < 4; w++) begin
+            est_word[w] = '0;
+        end
+        offset_read = '0;
+        for (int c = 0; c < 4; c++) begin
+            est_word[0] = est_word[0] | ({19'd0, edge_l1[c]} & {32{hit_est_ch[c]}});
+            est_word[1] = est_word[1] | ({19'd0, edge_l5[c]} & {32{hit_est_ch[c]}});
+            est_word[2] = est_word[2] | ({8'd0, iono[c]} & {32{hit_est_ch[c]}});
+            est_word[3] = est_word[3] | ({est_count[c], 6'd0, not_found_l5[c], not_found_l1[c], 1'b0, peak_l5[c],
+                                          1'b0, peak_l1[c]} & {32{hit_est_ch[c]}});
+        end
+        for (int i = 0; i < 8; i++) begin
+            offset_read = offset_read | ({8'd0, offset_word[i]} & {32{hit_offset[i]}});
+        end
+    end
+
+    always_comb begin
+        top_rdata = offset_read;
+        for (int w = 0; w < 4; w++) begin
+            top_rdata = top_rdata | (est_word[w] & {32{hit_est && hit_est_word[w]}});
+        end
+        top_rdata = top_rdata | (ID & {32{hit_top[A_ID[3:0]]}});
+        top_rdata = top_rdata | ({28'd0, assigned} & {32{hit_top[A_ASSIGN[3:0]]}});
+        top_rdata = top_rdata | ({18'd0, status, sts_running} & {32{hit_top[A_STATUS[3:0]]}});
+        top_rdata = top_rdata | ({20'd0, power_shift, map_intervals} & {32{hit_top[A_MAP_CFG[3:0]]}});
+        top_rdata = top_rdata | ({8'd0, snap_l1} & {32{hit_top[A_SNAP_L1[3:0]]}});
+        top_rdata = top_rdata | ({8'd0, snap_l5} & {32{hit_top[A_SNAP_L5[3:0]]}});
+        top_rdata = top_rdata | ({8'd0, cal_l1} & {32{hit_top[A_CAL_L1[3:0]]}});
+        top_rdata = top_rdata | ({28'd0, loop_enable} & {32{hit_top[A_LOOP_ENABLE[3:0]]}});
+        top_rdata = top_rdata | ({19'd0, loop_target} & {32{hit_top[A_LOOP_TARGET[3:0]]}});
+        top_rdata = top_rdata | ({16'd0, loop_gain} & {32{hit_top[A_LOOP_GAIN[3:0]]}});
+        top_rdata = top_rdata | ({19'd0, loop_step_min} & {32{hit_top[A_LOOP_STEP_MIN[3:0]]}});
+        top_rdata = top_rdata | ({16'd0, loop_lead} & {32{hit_top[A_LOOP_LEAD[3:0]]}});
+        top_rdata = top_rdata | ({16'd0, drop_l5, drop_l1} & {32{hit_top[A_DROP_COUNT[3:0]]}});
+        top_rdata = top_rdata | ({24'd0, steps_skipped} & {32{hit_top[A_LOOP_STATUS[3:0]]}});
     end
 
 endmodule

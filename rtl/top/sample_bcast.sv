@@ -3,9 +3,10 @@
 // Each band's FIFO head goes into c0 as soon as it is there, and the band's absolute and
 // millisecond counts of the next sample run on the ungated clock. Each channel, band and kind
 // has a pending slot, and an armed slot is due on the sample whose count equals its target.
-// We check the modulo 2^24 rule once, when the slot is armed: a target already passed, or one
-// whose band count restarted since, is due on the band's next sample and flagged late. A head
-// word with the gap flag is preceded by one cycle with smp_restart and no samples.
+// We check the modulo 2^24 rule once, in the cycle after the slot is armed, against the count
+// that the arming cycle left: a target already passed, or one whose band count restarted
+// since, is due on the band's next sample and flagged late. A head word with the gap flag is
+// preceded by one cycle with smp_restart and no samples.
 module sample_bcast (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -114,19 +115,34 @@ module sample_bcast (
 
     logic [3:0][1:0][2:0]       slot_free;
     logic [3:0][1:0][2:0]       slot_due;
-    logic [3:0][1:0][2:0]       slot_late;
+    logic [1:0][3:0][2:0]       slot_late_ready;
+    logic                    l1_late_ready;
+    logic                    l5_late_ready;
     logic [3:0][1:0][2:0]       aid_res_hit;
     logic [3:0][1:0][2:0]       loop_res_hit;
     logic [3:0][1:0][2:0]       aid_arm_hit;
     logic [3:0][1:0][2:0]       loop_arm_hit;
     logic [3:0][1:0][2:0]       loop_rel_hit;
 
-    logic                    aid_arm_pop;
-    logic                    loop_arm_pop;
-    logic                    aid_arm_passed;
-    logic                    loop_arm_passed;
-    logic [23:0]             aid_arm_lead;
-    logic [23:0]             loop_arm_lead;
+    logic [3:0][1:0][2:0]       slot_reserved;
+    logic                    aid_armed;
+    logic                    loop_armed;
+    logic                    aid_check;
+    logic [4:0]              aid_check_slot;
+    logic                    aid_check_pop;
+    logic                    aid_check_held;
+    logic                    aid_check_ahead;
+    logic                    loop_check;
+    logic [4:0]              loop_check_slot;
+    logic                    loop_check_pop;
+    logic                    loop_check_held;
+    logic                    loop_check_ahead;
+    logic [23:0]             aid_lead;
+    logic [23:0]             aid_lead_ahead;
+    logic [23:0]             loop_lead;
+    logic [23:0]             loop_lead_ahead;
+    logic                    aid_passed;
+    logic                    loop_passed;
 
     // restart cycles and pops
     assign restart_now = (l1_head_valid && l1_head_gap && !l1_gap_served) ||
@@ -161,14 +177,16 @@ module sample_bcast (
 
     // Counts of the next sample. Each count keeps its successor in a second register, so a
     // pop only selects between registers: pop arrives late, from the FIFO head, and must not
-    // become the carry into an increment.
+    // become the carry into an increment. The counts clear on the first cycle of a restart
+    // and then hold, since nothing is popped while the FIFO is cleared; that keeps the wide
+    // clear off the restart net that the FIFO's valid, and so the pop, depends on.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             l1_abs <= '0;
             l1_abs_ahead <= 24'd1;
             l1_ms <= '0;
             l1_ms_ahead <= 14'd1;
-        end else if (l1_restarting) begin
+        end else if (l1_restarting && !l1_restarting_q) begin
             l1_abs <= '0;
             l1_abs_ahead <= 24'd1;
             l1_ms <= '0;
@@ -193,7 +211,7 @@ module sample_bcast (
             l5_abs_ahead <= 24'd1;
             l5_ms <= '0;
             l5_ms_ahead <= 16'd1;
-        end else if (l5_restarting) begin
+        end else if (l5_restarting && !l5_restarting_q) begin
             l5_abs <= '0;
             l5_abs_ahead <= 24'd1;
             l5_ms <= '0;
@@ -246,15 +264,46 @@ module sample_bcast (
         end
     end
 
-    // A target is already due when (count - target) mod 2^24 < 2^23, counted from the next
-    // sample. The lead is taken from the registered count, and its successor's sign follows
-    // from a carry through the low 23 bits, so this cycle's pop only picks one of two results.
-    assign aid_arm_lead = (aid_arm_band ? l5_abs : l1_abs) - aid_arm_target;
-    assign loop_arm_lead = (loop_arm_band ? l5_abs : l1_abs) - loop_arm_target;
-    assign aid_arm_pop = aid_arm_band ? l5_pop : l1_pop;
-    assign loop_arm_pop = loop_arm_band ? l5_pop : l1_pop;
-    assign aid_arm_passed = aid_arm_pop ? (aid_arm_lead[23] == (&aid_arm_lead[22:0])) : !aid_arm_lead[23];
-    assign loop_arm_passed = loop_arm_pop ? (loop_arm_lead[23] == (&loop_arm_lead[22:0])) : !loop_arm_lead[23];
+    // A target is already due when (count - target) mod 2^24 < 2^23, with the count of the
+    // sample after the arming cycle. Both possible counts, this one and its successor, are
+    // tested in the arming cycle from registers, and this cycle's pop only picks one of the
+    // two results a cycle later, as the armed slot first uses it. A restart in the arming
+    // cycle marks the slot stale anyway.
+    assign aid_armed = |(aid_arm_hit & slot_reserved);
+    assign loop_armed = |(loop_arm_hit & slot_reserved & ~aid_arm_hit);
+    assign aid_lead = (aid_arm_band ? l5_abs : l1_abs) - aid_arm_target;
+    assign aid_lead_ahead = (aid_arm_band ? l5_abs_ahead : l1_abs_ahead) - aid_arm_target;
+    assign loop_lead = (loop_arm_band ? l5_abs : l1_abs) - loop_arm_target;
+    assign loop_lead_ahead = (loop_arm_band ? l5_abs_ahead : l1_abs_ahead) - loop_arm_target;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aid_check <= 1'b0;
+            aid_check_slot <= '0;
+            aid_check_pop <= 1'b0;
+            aid_check_held <= 1'b0;
+            aid_check_ahead <= 1'b0;
+            loop_check <= 1'b0;
+            loop_check_slot <= '0;
+            loop_check_pop <= 1'b0;
+            loop_check_held <= 1'b0;
+            loop_check_ahead <= 1'b0;
+        end else begin
+            aid_check <= aid_armed;
+            aid_check_slot <= {aid_arm_ch, aid_arm_band, aid_arm_kind};
+            aid_check_pop <= aid_arm_band ? l5_pop : l1_pop;
+            aid_check_held <= aid_lead < 24'h80_0000;
+            aid_check_ahead <= aid_lead_ahead < 24'h80_0000;
+            loop_check <= loop_armed;
+            loop_check_slot <= {loop_arm_ch, loop_arm_band, loop_arm_kind};
+            loop_check_pop <= loop_arm_band ? l5_pop : l1_pop;
+            loop_check_held <= loop_lead < 24'h80_0000;
+            loop_check_ahead <= loop_lead_ahead < 24'h80_0000;
+        end
+    end
+
+    assign aid_passed = aid_check && (aid_check_pop ? aid_check_ahead : aid_check_held);
+    assign loop_passed = loop_check && (loop_check_pop ? loop_check_ahead : loop_check_held);
 
     // pending slots
     for (genvar c = 0; c < 4; c++) begin : g_ch
@@ -266,16 +315,20 @@ module sample_bcast (
                 logic        band_pop;
                 logic        band_restart;
                 logic        on_count;
+                logic        passed;
                 logic        due;
 
                 assign band_pop = (b == 0) ? l1_pop : l5_pop;
                 assign band_restart = (b == 0) ? (l1_restarting && !l1_restarting_q) : (l5_restarting && !l5_restarting_q);
                 assign on_count = (b == 0) ? (l1_abs == target) : (l5_abs == target);
-                assign due = (state == ARMED) && band_pop && (stale || on_count);
+                assign passed = (aid_passed && aid_check_slot == {2'(c), 1'(b), 2'(k)})
+                             || (loop_passed && loop_check_slot == {2'(c), 1'(b), 2'(k)});
+                assign due = (state == ARMED) && band_pop && (stale || passed || on_count);
 
                 assign slot_due[c][b][k] = due;
-                assign slot_late[c][b][k] = due && !on_count;
+                assign slot_late_ready[b][c][k] = (state == ARMED) && (stale || passed) && !on_count;
                 assign slot_free[c][b][k] = (state == FREE);
+                assign slot_reserved[c][b][k] = (state == RESERVED);
 
                 assign aid_res_hit[c][b][k] = aid_res_valid && (aid_res_ch == c) && (aid_res_band == b) && (aid_res_kind == k);
                 assign loop_res_hit[c][b][k] = loop_res_valid && (loop_res_ch == c) && (loop_res_band == b) && (loop_res_kind == k);
@@ -299,11 +352,11 @@ module sample_bcast (
                                 if (aid_arm_hit[c][b][k]) begin
                                     state <= ARMED;
                                     target <= aid_arm_target;
-                                    stale <= aid_arm_passed || band_restart;
+                                    stale <= band_restart;
                                 end else if (loop_arm_hit[c][b][k]) begin
                                     state <= ARMED;
                                     target <= loop_arm_target;
-                                    stale <= loop_arm_passed || band_restart;
+                                    stale <= band_restart;
                                 end else if (loop_rel_hit[c][b][k]) begin
                                     state <= FREE;
                                 end
@@ -312,7 +365,7 @@ module sample_bcast (
                                 if (due) begin
                                     state <= FREE;
                                     stale <= 1'b0;
-                                end else if (band_restart) begin
+                                end else if (band_restart || passed) begin
                                     stale <= 1'b1;
                                 end
                             end
@@ -333,11 +386,15 @@ module sample_bcast (
     assign aid_res_ok = |(aid_res_hit & slot_free);
     assign loop_res_ok = |(loop_res_hit & slot_free) && !(|(aid_res_hit & loop_res_hit));
 
+    // A late apply is a due slot off its count; the pop joins at the end, as it comes last.
+    assign l1_late_ready = |slot_late_ready[0];
+    assign l5_late_ready = |slot_late_ready[1];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             aid_late <= 1'b0;
         end else begin
-            aid_late <= |slot_late;
+            aid_late <= (l1_pop && l1_late_ready) || (l5_pop && l5_late_ready);
         end
     end
 
