@@ -41,7 +41,8 @@
       "+test=assign",
       "+test=aiding",
       "+test=mapflow",
-      "+test=loop_release"
+      "+test=loop_release",
+      "+test=exact"
     ]
   },
   "spec": "doc/spec.rst",

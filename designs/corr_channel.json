@@ -16,7 +16,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,
-    "plusargs": ["+case=basic", "+case=steps", "+case=restart", "+case=saturate"]
+    "plusargs": ["+case=basic", "+case=steps", "+case=restart +verilator+rand+reset+2 +verilator+seed+5", "+case=saturate"]
   },
   "spec": "doc/spec.rst",
   "model": "model/neman/channel.py",

@@ -12,7 +12,7 @@ module corr_channel_tb;
     // clock and reset
     real  period_ns = 8.695;
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
@@ -148,24 +148,27 @@ module corr_channel_tb;
     longint      l5_valid_count = 0;
 
     // control bus, one access per cycle
+    // Inputs change on the falling edge. Verilator lets a nonblocking write made just after
+    // a rising edge reach some flops at that same edge, so a netlist and the RTL would take
+    // different cycles.
     task automatic ctl_write(input int r, input logic [31:0] data);
-        @(posedge clk);
+        @(negedge clk);
         ctl_valid <= 1'b1;
         ctl_we <= 1'b1;
         ctl_addr <= 5'(r);
         ctl_wdata <= data;
-        @(posedge clk);
+        @(negedge clk);
         ctl_valid <= 1'b0;
         ctl_we <= 1'b0;
     endtask
 
     task automatic ctl_read(input int r, output logic [31:0] data);
         logic [31:0] later;
-        @(posedge clk);
+        @(negedge clk);
         ctl_valid <= 1'b1;
         ctl_we <= 1'b0;
         ctl_addr <= 5'(r);
-        @(posedge clk);
+        @(negedge clk);
         ctl_valid <= 1'b0;
         repeat (3) @(posedge clk);
         data = ctl_rdata;
@@ -306,7 +309,7 @@ module corr_channel_tb;
     task automatic play_samples(input int n_smp);
         logic [63:0] word;
         for (int k = 0; k < n_smp; k++) begin
-            @(posedge clk);
+            @(negedge clk);
             word = smp_mem[k];
             smp_l1_valid <= word[0];
             smp_l1_i <= word[4:1];
@@ -333,7 +336,7 @@ module corr_channel_tb;
                 bins_left = 0;
             end
         end
-        @(posedge clk);
+        @(negedge clk);
         smp_l1_valid <= 1'b0;
         smp_l5_valid <= 1'b0;
         smp_l1_apply <= '0;
@@ -372,11 +375,14 @@ module corr_channel_tb;
         $display("case %s: %0d writes, %0d sample cycles, %0d beats expected (%0d L1, %0d L5)",
                  case_name, n_cfg, n_smp, exp_total, exp_pos[0].size(), exp_pos[1].size());
 
-        // reset
-        repeat (4) @(posedge clk);
-        #(period_ns * 0.3);
+        // The flops start from whatever the simulator gave them, and the reset falls before the
+        // first clock edge, so the outputs must clear from the reset alone.
+        #(period_ns * 0.1);
         rst_n = 1'b0;
-        repeat (8) @(posedge clk);
+        #(period_ns * 0.1);
+        if (dft_valid !== 1'b0) fail("dft_valid not cleared by the reset alone");
+        if (sts_running !== 1'b0) fail("sts_running not cleared by the reset alone");
+        repeat (12) @(negedge clk);
         rst_n <= 1'b1;
         repeat (4) @(posedge clk);
         if (dft_valid !== 1'b0) fail("dft_valid set after reset");
@@ -384,6 +390,13 @@ module corr_channel_tb;
 
         // reset values
         for (int r = 0; r < 32; r++) expect_ctl(r, REG_RESET[r], '1, "reset value");
+
+        // writes leave the last read on ctl_rdata
+        expect_ctl(6, REG_RESET[6], '1, "reset value");
+        ctl_write(1, REG_RESET[1]);
+        ctl_write(2, REG_RESET[2]);
+        repeat (3) @(posedge clk);
+        if (ctl_rdata !== REG_RESET[6]) fail($sformatf("ctl_rdata 0x%08h after two writes, expected the last read's 0x%08h", ctl_rdata, REG_RESET[6]));
 
         // configuration, run last
         for (int k = 0; k < n_cfg - 1; k++) begin

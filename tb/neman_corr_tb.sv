@@ -298,6 +298,9 @@ module neman_corr_tb;
     bit     refl_on [2][4] = '{'{1'b0, 1'b0, 1'b0, 1'b0}, '{1'b0, 1'b0, 1'b0, 1'b0}};
     longint refl_org [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
     bit     sig_zero [2] = '{1'b0, 1'b0};
+    bit     sig_const = 1'b0;
+    logic [3:0] const_i [2] = '{4'd0, 4'd0};
+    logic [3:0] const_q [2] = '{4'd0, 4'd0};
 
     function automatic int noise(int band);
         return int'(xorshift(noise_rng[band]) % 3) - 1;
@@ -317,6 +320,11 @@ module neman_corr_tb;
         si = '0;
         sq = '0;
         if (sig_zero[band]) return;
+        if (sig_const) begin
+            si = const_i[band];
+            sq = const_q[band];
+            return;
+        end
         active = 0;
         for (int r = 0; r < 4 + loop_guard; r++) if (refl_on[band][r]) active++;
         amp_i = (active <= 1) ? 5 : 2;
@@ -1472,15 +1480,23 @@ module neman_corr_tb;
         longint in_reset;
         int other;
         other = 1 - band;
+        // the band pauses and drains, so that its count and drops are exact
+        if (band == 0) l1_on = 1'b0;
+        else l5_on = 1'b0;
+        #1500.0;
         snap(s, lo, hi);
         rd(A_DROP_COUNT, drops);
+        if (band == 0) l1_on = 1'b1;
+        else l5_on = 1'b1;
         // The band's own reset clears its DROP_COUNT field, and samples presented while that
         // reset is asserted are neither counted nor dropped, so both sums start at the release.
+        // The port register stays in reset for the two edges of the band's synchroniser, so the
+        // two samples on those edges are lost as well, and every later one is taken or dropped.
         dd = longint'((band == 0) ? drops[7:0] : drops[15:8]);
         in_reset = rst_seen_rst_rise[band] - rst_seen_rst_fall[band];
-        if (s[band] + dd > hi[band] - rst_seen_fall[band] - in_reset + 1 || s[band] + dd < lo[band] - rst_seen_fall[band] - in_reset - 6)
-            fail($sformatf("%s: count %0d plus %0d dropped, against %0d to %0d presented since the release",
-                           what, s[band], dd, lo[band] - rst_seen_fall[band] - in_reset, hi[band] - rst_seen_fall[band] - in_reset));
+        if (s[band] + snap_bias[band] + dd != hi[band] - rst_seen_fall[band] - in_reset - 2)
+            fail($sformatf("%s: %0d samples taken plus %0d dropped, with %0d presented since the release",
+                           what, s[band] + snap_bias[band], dd, hi[band] - rst_seen_fall[band] - in_reset));
         if (dd > 6)
             fail($sformatf("%s: DROP_COUNT reads %0d after the band's reset, with %0d samples presented in reset", what, dd, in_reset));
         other_dd = mod_pos(longint'((other == 0) ? drops[7:0] : drops[15:8]) - longint'((drops_before >> (8 * other)) & 255), 256);
@@ -1506,6 +1522,23 @@ module neman_corr_tb;
             if (s[b] > hi[b] - seen_at_core_rise[b] + 1 || s[b] < lo[b] - seen_at_core_rise[b] - 10)
                 fail($sformatf("%s: band %0d count %0d with %0d to %0d samples presented since the core left reset",
                                what, b, s[b], lo[b] - seen_at_core_rise[b], hi[b] - seen_at_core_rise[b]));
+        end
+    endtask
+
+    // Samples presented while the core is in reset are dropped and counted. The write side
+    // learns of the reset through its synchroniser, so up to three samples at either end of the
+    // reset may fall either way.
+    task automatic check_core_drops(input logic [31:0] drops_before, input string what);
+        logic [31:0] drops;
+        longint presented;
+        longint dd;
+        rd(A_DROP_COUNT, drops);
+        for (int b = 0; b < 2 + loop_guard; b++) begin
+            presented = rst_seen_rst_rise[b] - rst_seen_rst_fall[b];
+            dd = mod_pos(longint'((drops >> (8 * b)) & 255) - longint'((drops_before >> (8 * b)) & 255), 256);
+            if (trace_port) note($sformatf("%s: band %0d dropped %0d of %0d presented in the core reset", what, b, dd, presented));
+            if (dd < presented - 3 || dd > presented + 3)
+                fail($sformatf("%s: band %0d dropped %0d samples with %0d presented while the core was in reset", what, b, dd, presented));
         end
     endtask
 
@@ -1816,6 +1849,7 @@ module neman_corr_tb;
     endtask
 
     task automatic core_reset_case(input real length_ns, input string what);
+        logic [31:0] drops;
         int h;
         logic [31:0] data;
         bit ok;
@@ -1826,6 +1860,7 @@ module neman_corr_tb;
         while (map_pos < 60 && map_pos != 0) @(posedge host_clk);
         target = abs_now(0) + 300;
         aid_push(aid_word(1, 0, 1, target, 32'h1000_0300), 0);
+        rd(A_DROP_COUNT, drops);
         core_first_aid = 1'b1;
         core_first_word = aid_word(2, 1, 2, 24'hFF_FFF0, 32'h0000_9000);
         fork
@@ -1843,6 +1878,7 @@ module neman_corr_tb;
         mark = words_total;
         check_reset_registers(1'b0, {what, ": registers after the core reset"});
         check_core_counts(what);
+        check_core_drops(drops, what);
         // words sent while the core was in reset leave no trace
         expect_reg(ch_reg(3, R_PEND + 1), 32'h0, '1, {what, ": aiding word sent in reset"});
         // the word on the first edge after release is either taken whole or not at all
@@ -2052,8 +2088,8 @@ module neman_corr_tb;
                     if (pass == 0) begin
                         status_clear();
                         snap(s, lo, hi);
-                        rd(A_DROP_COUNT, drops);
                     end
+                    rd(A_DROP_COUNT, drops);
                     if (band == 0) @(posedge l1_clk);
                     else @(posedge l5_clk);
                     #(0.5 + real'(k) * core_period);
@@ -2066,6 +2102,7 @@ module neman_corr_tb;
                         core_pulse(RESET_MIN_NS);
                         #1500.0;
                         check_core_counts($sformatf("core_rst_n %0d core cycles after a band %0d write", k, band));
+                        check_core_drops(drops, $sformatf("core_rst_n %0d core cycles after a band %0d write", k, band));
                         expect_reg(A_STATUS, 32'h40, 32'h3FC0, "STATUS after a core reset");
                     end
                 end
@@ -2520,7 +2557,7 @@ module neman_corr_tb;
         logic [31:0] status;
         int mark;
         // an estimate and the loop's work follow the end of each interval
-        t_free = ch_assign_t[2] + (8.0 * real'(dump_l1) + 31.0) * l1_period;
+        t_free = ch_assign_t[loop_ch] + (8.0 * real'(dump_l1) + 31.0) * l1_period;
         while (t_free < $realtime + 5000.0) t_free += interval_ns;
         while ($realtime < t_free + offset_ns) begin
             @(posedge host_clk);
@@ -2531,16 +2568,16 @@ module neman_corr_tb;
         expect_reg(A_ID, ID_VALUE, '1, {what, ": ID right after the release"});
         wr(A_LOOP_TARGET, 32'h777);
         expect_reg(A_LOOP_TARGET, 32'h777, 32'h1FFF, {what, ": register write after the release"});
-        wr(ch_reg(2, R_G2), 32'h3FF);
-        expect_reg(ch_reg(2, R_G2), 32'h3FF, '1, {what, ": channel register after the release"});
+        wr(ch_reg(loop_ch, R_G2), 32'h3FF);
+        expect_reg(ch_reg(loop_ch, R_G2), 32'h3FF, '1, {what, ": channel register after the release"});
         t_stop = $realtime + 10000.0;
-        status = 32'h4;
-        while (status[2] && $realtime < t_stop) rd(A_STATUS, status);
-        if (status[2]) fail({what, ": channel 2 still running"});
+        status = 32'(1 << loop_ch);
+        while (status[loop_ch] && $realtime < t_stop) rd(A_STATUS, status);
+        if (status[loop_ch]) fail($sformatf("%s: channel %0d still running", what, loop_ch));
         reg_timeout = 5000;
-        mark = maps_of[2];
+        mark = maps_of[loop_ch];
         run_for(50000.0);
-        if (maps_of[2] > mark + 1) fail({what, ": maps of channel 2 kept coming after the release"});
+        if (maps_of[loop_ch] > mark + 1) fail($sformatf("%s: maps of channel %0d kept coming after the release", what, loop_ch));
     endtask
 
     task automatic test_loop_release();
@@ -2549,23 +2586,23 @@ module neman_corr_tb;
         power_on(400.0, 1'b0);
         start_streams();
         est_on = 1'b1;
-        dsg_d[2][1] = 16;
-        bring_up(4'b0100, 32'h0);
+        loop_ch = 3;
+        dsg_d[loop_ch][1] = 16;
+        bring_up(4'(1 << loop_ch), 32'h0);
 
         // loop on from a clean estimate, target two L5 lags ahead of the edge
-        while ($realtime < dsg_clean_t[2]) run_for(2000.0);
-        wait_header(2, 2.0 * interval_ns, h);
+        while ($realtime < dsg_clean_t[loop_ch]) run_for(2000.0);
+        wait_header(loop_ch, 2.0 * interval_ns, h);
         run_for(3000.0);
-        loop_target = longint'(256 * dsg_d[2][1] - 300 + 512);
+        loop_target = longint'(256 * dsg_d[loop_ch][1] - 300 + 512);
         loop_gain = 64;
         loop_step_min = 256;
         loop_corr = 0;
-        loop_ch = 2;
         wr(A_LOOP_TARGET, 32'(loop_target));
         wr(A_LOOP_GAIN, 32'(loop_gain));
         wr(A_LOOP_STEP_MIN, 32'(loop_step_min));
-        wr(A_LOOP_ENABLE, 32'h4);
-        dsg_on[2] = 1'b0;
+        wr(A_LOOP_ENABLE, 32'(1 << loop_ch));
+        dsg_on[loop_ch] = 1'b0;
         loop_model_on = 1'b1;
         run_for(3.2 * interval_ns);
         if (loop_checks < 3) fail($sformatf("only %0d loop updates followed", loop_checks));
@@ -2574,14 +2611,213 @@ module neman_corr_tb;
 
         // release the last channel while the estimator and loop have work
         loop_release_case(4000.0, "release during the estimate");
-        set_channel_cfg(2, 1'b1);
-        write_channel(2);
-        assign_channels(4'b0100);
-        start_replicas(4'b0100, 1'b0);
+        set_channel_cfg(loop_ch, 1'b1);
+        write_channel(loop_ch);
+        assign_channels(4'(1 << loop_ch));
+        start_replicas(4'(1 << loop_ch), 1'b0);
         loop_model_on = 1'b0;
         run_for(interval_ns + 20000.0);
         loop_release_case(1500.0, "release at the end of the interval");
         expect_reg(A_LOOP_STATUS, 32'h0, 32'hFF, "LOOP_STATUS after the releases");
+    endtask
+
+    // ------------------------------------------------------------------
+    // exact maps and twin channels
+
+    // With a constant sample, zero carrier and a code phase inside chip 0, every partial of a
+    // band is L (15 i, 15 q) times the chip's sign, shifted and saturated. All partials of a lag
+    // are equal, so the DFT gives them back in bin 0 and zero in the other bins.
+    function automatic longint exact_part(int c, int band, logic [3:0] value);
+        longint len;
+        longint acc;
+        longint y;
+        int shift;
+        int sign;
+        len = (band == 0) ? dump_l1 : dump_l5;
+        shift = (band == 0) ? int'(cfg[c][R_DUMP_SHIFT][3:0]) : int'(cfg[c][R_DUMP_SHIFT][7:4]);
+        if (band == 0) sign = ca_chip[0] ? -1 : 1;
+        else sign = (l5_chip[0] ^ NH20[19]) ? -1 : 1;
+        acc = len * 15 * longint'($signed(value)) * sign;
+        y = acc >>> shift;
+        if (y > 32767) y = 32767;
+        if (y < -32768) y = -32768;
+        return y;
+    endfunction
+
+    function automatic void check_exact_map(int h);
+        int slot;
+        int c;
+        longint xi;
+        longint xq;
+        longint power;
+        longint expect_word;
+        int bad;
+        slot = h % MAP_SLOTS;
+        c = int'(map_hdr[slot][27:26]);
+        if (map_hdr[slot][25:8] != 18'h1_0000)
+            fail($sformatf("channel %0d constant-input map header 0x%08h, expected not_found and zero mu", c, map_hdr[slot]));
+        bad = 0;
+        for (int b = 0; b < 2 + loop_guard; b++) begin
+            xi = exact_part(c, b, const_i[b]);
+            xq = exact_part(c, b, const_q[b]);
+            power = xi * xi + xq * xq;
+            for (int k = 0; k < BAND_WORDS + loop_guard; k++) begin
+                expect_word = (k % 8 == 0) ? power : 0;
+                if (longint'(map_word[slot][b * BAND_WORDS + k]) != expect_word) begin
+                    if (bad < 4)
+                        fail($sformatf("channel %0d band %0d constant-input map: lag %0d bin %0d is %0d, expected %0d (bin 0 of (%0d, %0d))",
+                                       c, b, k / 8, k % 8, map_word[slot][b * BAND_WORDS + k], expect_word, xi, xq));
+                    bad++;
+                end
+            end
+        end
+    endfunction
+
+    // The front end's sample rate is raised past the core's for a moment, so the L1 FIFO fills.
+    // Every sample presented is then either taken or dropped.
+    task automatic fifo_overrun_case();
+        longint s0;
+        longint s1;
+        longint seen0;
+        longint presented;
+        longint taken;
+        longint dd;
+        logic [31:0] drops0;
+        logic [31:0] drops1;
+        l1_on = 1'b0;
+        #1500.0;
+        snap_band(0, s0);
+        rd(A_DROP_COUNT, drops0);
+        seen0 = l1_seen;
+        l1_period = 6.0;
+        l1_on = 1'b1;
+        #2000.0;
+        l1_on = 1'b0;
+        #100.0;
+        l1_period = 61.094;
+        #1500.0;
+        snap_band(0, s1);
+        rd(A_DROP_COUNT, drops1);
+        presented = l1_seen - seen0;
+        taken = mod_pos(s1 - s0, 1 << 24);
+        dd = mod_pos(longint'(drops1[7:0]) - longint'(drops0[7:0]), 256);
+        note($sformatf("L1 at 6 ns: %0d presented, %0d taken, %0d dropped", presented, taken, dd));
+        if (dd == 0) fail($sformatf("no L1 sample dropped with %0d presented faster than the core reads", presented));
+        if (taken + dd != presented)
+            fail($sformatf("L1 FIFO overrun: %0d taken plus %0d dropped, with %0d presented", taken, dd, presented));
+        if (drops1[15:8] != drops0[15:8]) fail("L5 samples dropped while L1 overran");
+        l1_on = 1'b1;
+    endtask
+
+    task automatic test_exact();
+        real t_assign;
+        real t_restart;
+        int found [4];
+        int h;
+        bit ok;
+        logic [31:0] est [4];
+        logic [31:0] status;
+        longint now1;
+        longint now5;
+        longint t1;
+        longint t5;
+
+        watchdog_us = 2000.0;
+        power_on(400.0, 1'b0);
+        start_streams();
+        est_on = 1'b0;
+
+        // constant samples, one interval per map and no power shift
+        const_i[0] = 4'sd7;
+        const_q[0] = -4'sd5;
+        const_i[1] = -4'sd7;
+        const_q[1] = 4'sd6;
+        sig_const = 1'b1;
+        offset_value[2] = offset_value[1];
+        offset_value[3] = offset_value[0];
+        top_config(32'h0);
+        wr(A_MAP_CFG, 32'h001);
+        for (int c = 0; c < 4 + loop_guard; c++) begin
+            set_channel_cfg(c, 1'b0);
+            cfg[c][R_CODE1] = 32'h0;
+            // well under a chip over the whole part, but a fraction the next assignment must clear
+            cfg[c][R_CODE5] = 32'h0003_0000;
+            cfg[c][R_DUMP_SHIFT] = 32'(((c + 1) << 4) | c);
+            write_channel(c);
+        end
+        assign_channels(4'hF);
+        t_assign = $realtime;
+        for (int c = 0; c < 4 + loop_guard; c++) found[c] = -1;
+        while ((found[0] < 0 || found[1] < 0 || found[2] < 0 || found[3] < 0) && $realtime < t_assign + interval_ns + 80000.0) begin
+            run_for(1000.0);
+            for (int k = 0; k < hdr_total; k++) begin
+                if (map_t[k % MAP_SLOTS] > t_assign && map_complete[k % MAP_SLOTS] && found[int'(map_hdr[k % MAP_SLOTS][27:26])] < 0) begin
+                    found[int'(map_hdr[k % MAP_SLOTS][27:26])] = k;
+                    check_exact_map(k);
+                end
+            end
+        end
+        for (int c = 0; c < 4 + loop_guard; c++) begin
+            if (found[c] < 0) fail($sformatf("no constant-input map of channel %0d", c));
+            read_est(c, est, ok);
+            if (est[0][12:0] != 0 || est[1][12:0] != 0 || est[3][9:0] != 10'h300)
+                fail($sformatf("channel %0d estimates on a flat map: %08h %08h %08h", c, est[0], est[1], est[3]));
+        end
+
+        // twins: channels 1 and 2 alike, and 0 and 3 alike with a slow L5 code
+        assign_channels(4'h0);
+        status = 32'hF;
+        while (status[3:0] != 0 && $realtime < t_assign + interval_ns + 100000.0) rd(A_STATUS, status);
+        if (status[3:0] != 0) fail("channels still running after the release");
+        sig_const = 1'b0;
+        refl_on[0][0] = 1'b1;
+        refl_on[1][0] = 1'b1;
+        refl_org[0][0] = l1_sent + 5000;
+        refl_org[1][0] = l5_sent + 7000;
+        wr(A_MAP_CFG, 32'h601);
+        for (int c = 0; c < 4 + loop_guard; c++) begin
+            set_channel_cfg(c, 1'b0);
+            cfg[c][R_CODE1] = 32'h0;
+            cfg[c][R_CODE5] = 32'h0;
+            write_channel(c);
+        end
+        assign_channels(4'hF);
+
+        // a band reset restarts every channel on the same samples
+        band_reset_case(0, RESET_MIN_NS, "l1_rst_n with twin channels");
+        t_restart = rst_fall_t[D_L1];
+        wr(8'(A_OFFSET + 7), offset_value[0][1]);
+        offset_value[3][1] = offset_value[0][1];
+        resync_band(0, 1'b0);
+
+        // Rates from one target per band, then a step back on a sample inside a chip, where
+        // only the one chip of history gives the chip before.
+        now1 = abs_now(0);
+        now5 = abs_now(1);
+        t1 = now1 + 300;
+        t5 = now5 + 750;
+        for (int c = 1; c <= 2 + loop_guard; c++) begin
+            aid_push(aid_word(c, 0, 1, t1, RATE_L1), 5);
+            aid_push(aid_word(c, 0, 2, t1, carr_for_bin(0, 3)), 5);
+            aid_push(aid_word(c, 1, 1, t5, RATE_L5), 5);
+            aid_push(aid_word(c, 1, 2, t5, carr_for_bin(1, 5)), 5);
+            aid_push(aid_word(c, 0, 0, t1 + 16 * 8 + 4, 32'h8000_0001), 5);
+        end
+        for (int c = 0; c < 4 + loop_guard; c += 3) begin
+            aid_push(aid_word(c, 0, 1, t1, RATE_L1), 5);
+            aid_push(aid_word(c, 1, 1, t5, 32'h1000_0000), 5);
+            aid_push(aid_word(c, 1, 2, t5, carr_for_bin(1, 2)), 5);
+            aid_push(aid_word(c, 1, 0, t5 + 16 * 8 + 4, 32'h8000_0001), 5);
+        end
+        aid_drain();
+        expect_reg(A_STATUS, 32'h0, 32'h0380, "aiding for the twins");
+        wait_pair(1, 2, t_restart + 50000.0, 0, 2.0 * interval_ns, est, ok);
+        if (!ok) fail("no maps of channels 1 and 2 after the restart");
+        wait_pair(0, 3, t_restart + 50000.0, 0, 2.0 * interval_ns, est, ok);
+        if (!ok) fail("no maps of channels 0 and 3 after the restart");
+
+        assign_channels(4'h0);
+        fifo_overrun_case();
     endtask
 
     // ------------------------------------------------------------------
@@ -2670,6 +2906,14 @@ module neman_corr_tb;
         end
     end
 
+    initial begin : run_exact
+        wait (go);
+        if (test_name == "exact") begin
+            test_exact();
+            test_done = 1'b1;
+        end
+    end
+
     initial begin : main
         for (int s = 0; s < MAP_SLOTS + loop_guard; s++) begin
             map_complete[s] = 1'b0;
@@ -2684,7 +2928,7 @@ module neman_corr_tb;
                        test_name, seed, dump_l1, dump_l5, interval_ns / 1000.0, LAGS));
         case (test_name)
             "workload", "idle", "reset_domains", "reset_min", "reset_cross_reg",
-            "reset_cross_fifo", "assign", "aiding", "mapflow", "loop_release": begin
+            "reset_cross_fifo", "assign", "aiding", "mapflow", "loop_release", "exact": begin
                 go = 1'b1;
                 wait (test_done);
             end

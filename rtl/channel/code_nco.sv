@@ -55,7 +55,7 @@ module code_nco (
     // sample after an applied marker, which copies it into the code rate. Assignment clears the
     // correction in the same cycle as run rises, so the increments leave it out while run is
     // low. The markers are read from the pins inside this block, as the port registers read
-    // them, so a bench that drives the pins at the clock edge sees the same sample here.
+    // them, so both take a marker with the same sample.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             increment <= '0;
