@@ -21,6 +21,12 @@ include flow/corr_channel/corr_channel.mk
 .PHONY: ci-flow help
 ci-flow: channel-place channel-check
 
+# Own sign-off scripts (checks/*.mk)
+-include $(sort $(wildcard checks/*.mk))
+
+# Full sign-off (make signoff)
+include signoff.mk
+
 # Other CI checks (make ci)
 -include ci.mk
 

@@ -31,7 +31,11 @@ if {$mode eq "shift"} {
 }
 
 # Drivers and loads at every port
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off views are written without drivers, since write_timing_model
+# would count the driver into every arc.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets: half the period on each side, from the mean register arrival

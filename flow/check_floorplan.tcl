@@ -186,6 +186,51 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 judge chain_ports [expr {$chain_ports == 2 * $::env(SCAN_CHAINS)}] "$chain_ports of [expr {2 * $::env(SCAN_CHAINS)}] scan_in and scan_out ports"
 
+# Chains: traced from each scan_out back through buffers and scan flops to its
+# own scan_in, together holding every scan flop, lengths within one flop
+proc chain_length {chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+    set length 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_in\[$chain\]"} {
+                return $length
+            }
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return -1
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match sg13g2_sdf* [$master getName]] && [[$driver getMTerm] getName] eq "Q"} {
+            incr length
+            set net [[[$driver getInst] findITerm SCD] getNet]
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } else {
+            return -1
+        }
+        if {$length > $::scan} {
+            return -1
+        }
+    }
+    return -1
+}
+set lengths {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    lappend lengths [chain_length $chain]
+}
+set chained [tcl::mathop::+ {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+judge chains [expr {$shortest >= 0 && $chained == $scan && $longest - $shortest <= 1}] \
+    "lengths $lengths, $chained of $scan scan flops chained"
+
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {
     exit 1

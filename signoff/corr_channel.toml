@@ -24,6 +24,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted by the flow after synthesis; functional mode holds scan_en and test_mode low"
 
+# The partition has no reset synchroniser for test_mode to bypass, and the port
+# stays so that every partition has the plan's test interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no synchroniser for test_mode to bypass; the port is part of the planned partition interface"
+
 # Partition budgets: half the period on each side, from the mean register arrival
 [[timing.port]]
 name = "*"

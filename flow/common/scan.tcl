@@ -68,3 +68,80 @@ proc insert_scan {enable_port gate_cell} {
         utl::error FLW 912 "flops left without scan: [llength [insts_of sg13g2_df*]]"
     }
 }
+
+# Flops of one clock, in serpentine order over bands of band_height um
+proc serpentine {insts band_height} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set band [expr {int($y / ($band_height * $dbu))}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $inst]
+    }
+    # lsort is stable, so sorting by band keeps the order along each band
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    return [lmap entry $ordered {lindex $entry 2}]
+}
+
+# One chain from a scan_in port through the flops to a scan_out port
+proc stitch_chain {chain insts} {
+    set block [ord::get_db_block]
+
+    # A chain must not end on a synchroniser's first stage, which would reach the port
+    # unsynchronised; swap it one place back.
+    if {[string match */stage1* [[lindex $insts end] getName]] && [llength $insts] > 1} {
+        set insts [lreplace $insts end-1 end [lindex $insts end] [lindex $insts end-1]]
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $insts {
+        move_pin [$inst findITerm SCD] $previous
+        set previous [[$inst findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_[llength [$block getNets]]"]
+            [$inst findITerm Q] connect $previous
+        }
+    }
+
+    # the tail replaces the tie that held scan_out in the RTL
+    set tail [$block findBTerm "scan_out\[$chain\]"]
+    set old [$tail getNet]
+    $tail disconnect
+    $tail connect $previous
+    if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set tie [[lindex [$old getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old
+    }
+    utl::info FLW 985 "scan chain $chain: [llength $insts] flops"
+}
+
+# Ports were buffered before the chains existed, so theirs go in now. The
+# stitching edited nets behind the estimator's back, so it runs again first.
+proc buffer_chain_ports {chains} {
+    estimate_parasitics -placement
+    foreach chain $chains {
+        buffer_port "scan_in\[$chain\]"
+        buffer_port "scan_out\[$chain\]"
+    }
+}
+
+# A buffer on a port's net, placed at the pin or the nearest point of the core
+proc buffer_port {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set buffer_name [string map {[ _ ] {}} $name]_buffer
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_ports $name] -buffer_name $buffer_name \
+            -location $location
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] -buffer_name $buffer_name \
+            -location $location
+    }
+}

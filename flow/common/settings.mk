@@ -15,6 +15,11 @@ export CORNERS = slow fast
 # Hold inside a partition reads a few ps worse in flat timing than alone, and
 # 30 ps of margin left nothing at sign-off.
 export HOLD_SLACK_MARGIN = 0.06
+# Sign-off's extraction read up to 0.3 ns worse than the flow's on the
+# channel's worst paths, and its slew limit is the library's own.
+export SETUP_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Synthesis
 # Mapping against the slow corner, where setup is judged. ABC's area script

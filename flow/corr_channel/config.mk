@@ -25,11 +25,11 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Floorplan
 # Outline on the site grid (0.48 x 3.78), with a core inset of one row and ten
-# sites, at the plan's aspect ratio. At LAGS = 24 the placed cells took
-# 0.630 mm2 and the clock tree step brought them to 0.700 mm2, beside 0.099 mm2
-# of SRAM. With 1% more for repair at routing, 52% needs a core of 1.55 mm2.
-export DIE_AREA = 0 0 1508.64 1043.28
-export CORE_AREA = 4.80 3.78 1503.84 1039.50
+# sites, at the plan's aspect ratio. The routed channel of run corr_channel-6
+# holds 0.731 mm2 of cells beside 0.099 mm2 of SRAM, so 52% needs a core of
+# 1.597 mm2: 3,168 sites by 278 rows.
+export DIE_AREA = 0 0 1530.24 1058.40
+export CORE_AREA = 4.80 3.78 1525.44 1054.62
 export PIN_EDGE = east
 export PIN_LAYER = Metal3
 export SRAM_ORIENT = R0

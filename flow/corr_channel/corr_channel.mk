@@ -91,9 +91,14 @@ $(CHANNEL_VIEWS_DIR)/corr_channel.lef: $(CHANNEL_VIEWS_DIR)/source.hash
 	done
 	test -s $(CHANNEL_VIEWS_DIR)/corr_channel_fast.lib -a -s $(CHANNEL_VIEWS_DIR)/corr_channel_typ.lib \
 		-a -s $(CHANNEL_VIEWS_DIR)/corr_channel_slow.lib -a -s $@
+	rm -f $(CHANNEL_VIEWS_DIR)/corr_channel.gds
+	$(if $(filter 6_final,$(VIEWS_SOURCE)),cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS_DIR)/corr_channel.gds)
 
+# Pictures of the placed and the routed channel (IMAGE_STAGE=6_final)
+IMAGE_STAGE ?= 3_place
 channel-image: channel-place
-	$(ORFS_corr_channel) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/image.tcl RUN_LOG_NAME_STEM=image
+	$(ORFS_corr_channel) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/image.tcl RUN_LOG_NAME_STEM=image \
+		IMAGE_STAGE=$(IMAGE_STAGE)
 
 channel-clean:
 	rm -rf $(CHANNEL_WORK)/results $(CHANNEL_WORK)/logs $(CHANNEL_WORK)/objects $(CHANNEL_WORK)/reports $(CHANNEL_WORK)/stamps

@@ -29,7 +29,7 @@ MAP_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 export PARTITION_CELL = corr_channel
 export MAP_SRAM_CELL = $(MAP_SRAM)
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(MAP_SRAM).lef $(CHANNEL_VIEWS)/corr_channel.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(MAP_SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(MAP_SRAM).gds $(CHANNEL_VIEWS)/corr_channel.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(MAP_SRAM)_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/corr_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(MAP_SRAM)_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/corr_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(MAP_SRAM)_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/corr_channel_typ.lib
@@ -58,3 +58,4 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 
 # Routing: signals up to TopMetal1, grid on TopMetal1 and TopMetal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl

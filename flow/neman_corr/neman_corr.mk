@@ -53,7 +53,8 @@ top-figures: top-place
 	$(ORFS_neman_corr) run RUN_SCRIPT=$(TOP_ROOT)/flow/neman_corr/figures.tcl RUN_LOG_NAME_STEM=figures
 
 top-image: top-place
-	$(ORFS_neman_corr) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/image.tcl RUN_LOG_NAME_STEM=image
+	$(ORFS_neman_corr) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/image.tcl RUN_LOG_NAME_STEM=image \
+		IMAGE_STAGE=$(IMAGE_STAGE)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/stamps

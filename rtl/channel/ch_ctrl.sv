@@ -86,6 +86,8 @@ module ch_ctrl (
 
     logic [31:0] l1_samples;
     logic [31:0] l5_samples;
+    logic [31:0] l1_samples_next;
+    logic [31:0] l5_samples_next;
 
     logic [31:0] write_hit;
     logic        run_next;
@@ -281,13 +283,31 @@ module ch_ctrl (
     end
 
     // samples taken since run rose
+    carry_select_add #(
+        .WIDTH   (32),
+        .SECTION (8)
+    ) u_l1_count (
+        .a   (l1_samples),
+        .b   (32'd1),
+        .sum (l1_samples_next)
+    );
+
+    carry_select_add #(
+        .WIDTH   (32),
+        .SECTION (8)
+    ) u_l5_count (
+        .a   (l5_samples),
+        .b   (32'd1),
+        .sum (l5_samples_next)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             l1_samples <= '0;
         end else if (start) begin
             l1_samples <= '0;
         end else if (l1_sample) begin
-            l1_samples <= l1_samples + 32'd1;
+            l1_samples <= l1_samples_next;
         end
     end
 
@@ -297,7 +317,7 @@ module ch_ctrl (
         end else if (start) begin
             l5_samples <= '0;
         end else if (l5_sample) begin
-            l5_samples <= l5_samples + 32'd1;
+            l5_samples <= l5_samples_next;
         end
     end
 

@@ -1,0 +1,35 @@
+# Full sign-off (make signoff): both levels from the sources to GDS, the sign-off
+# command at each level, then the project's own scripts. Every step runs even
+# when an earlier one fails, and the target fails if any did.
+
+SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed
+SIGNOFF_RECORD ?=
+OWN_CHECKS := check-four-state check-sample-latency check-scan-shift check-clock \
+	check-utilisation check-channel-widths check-idle-power check-flat-timing
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+
+.PHONY: signoff signoff-channel signoff-top own-checks
+
+signoff-channel: channel-final channel-views
+	signoff run signoff/corr_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/corr_channel
+
+signoff-top: top-final
+	signoff run signoff/neman_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/neman_corr
+
+# Each own check, then its run on a bad input, which must fail
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+signoff:
+	@failed=""; \
+	for step in signoff-channel signoff-top own-checks; do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and own check passed"
