@@ -14,3 +14,6 @@ corr_channel-4,cts,-0.108,-0.108,0.032,,,723033,41551
 neman_corr-2,synth,,,,,,,25142
 neman_corr-2,place,-3.240,-160.933,-0.697,,,631863,31822
 neman_corr-3,place,-0.054,-0.059,-0.710,,,636871,32156
+corr_channel-5,final,0.171,0.000,0.022,0,0,726707,41854
+corr_channel-5,signoff,-0.144,-0.219,-0.009,0,0,726707,41854
+corr_channel-6,final,0.360,0.000,-0.017,0,0,731318,42407

@@ -89,9 +89,18 @@ proc stitch_chain {chain insts} {
     set block [ord::get_db_block]
 
     # A chain must not end on a synchroniser's first stage, which would reach the port
-    # unsynchronised; swap it one place back.
-    if {[string match */stage1* [[lindex $insts end] getName]] && [llength $insts] > 1} {
-        set insts [lreplace $insts end-1 end [lindex $insts end] [lindex $insts end-1]]
+    # unsynchronised. The stages of one synchroniser sit together, so the last flop
+    # that is no first stage moves to the tail.
+    set last [llength $insts]
+    while {$last > 0 && [string match */stage1* [[lindex $insts [expr {$last - 1}]] getName]]} {
+        incr last -1
+    }
+    if {$last == 0} {
+        utl::error FLW 988 "scan chain $chain holds only synchroniser first stages"
+    }
+    if {$last < [llength $insts]} {
+        set tail [lindex $insts [expr {$last - 1}]]
+        set insts [concat [lreplace $insts [expr {$last - 1}] [expr {$last - 1}]] [list $tail]]
     }
 
     set previous [port_net "scan_in\[$chain\]"]

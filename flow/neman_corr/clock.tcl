@@ -1,4 +1,6 @@
-# neman_corr after the clock tree: constraints again with the tree built, then repair
+# neman_corr after the clock tree: leaves balanced, constraints again with the tree built, then repair
+source [file join [file dirname [info script]] balance.tcl]
+
 # The aiding budget counts from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -54,6 +54,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # Clock tree
+# The trunk, the hub and the regional roots are built by script ahead of the tree.
+export PRE_CTS_TCL = $(TOP_FLOW)/trunk.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 
 # Routing: signals up to TopMetal1, grid on TopMetal1 and TopMetal2

@@ -25,7 +25,7 @@ TOP_FLOORPLAN_IN := $(TOP_SETTINGS) $(wildcard flow/common/*.tcl) \
 	flow/neman_corr/outline.tcl flow/neman_corr/floorplan.tcl flow/neman_corr/pins.tcl \
 	flow/neman_corr/macros.tcl flow/neman_corr/pdn.tcl flow/neman_corr/grid.tcl
 TOP_PLACE_IN := $(TOP_SETTINGS) flow/common/scan.tcl flow/common/resize.tcl flow/neman_corr/stitch.tcl flow/neman_corr/place.tcl
-TOP_CTS_IN := $(TOP_SETTINGS) flow/neman_corr/clock.tcl
+TOP_CTS_IN := $(TOP_SETTINGS) $(TOP_VIEWS) flow/neman_corr/trunk.tcl flow/neman_corr/balance.tcl flow/neman_corr/clock.tcl
 TOP_GRT_IN := $(TOP_SETTINGS) flow/common/route.tcl flow/common/macros.tcl flow/neman_corr/antenna.tcl
 TOP_ROUTE_IN := $(TOP_SETTINGS)
 TOP_FINAL_IN := $(TOP_SETTINGS)
