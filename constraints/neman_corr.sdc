@@ -87,22 +87,17 @@ if {$mode eq "func"} {
     set_input_delay {*}$outside -max 4.3 $aid_inputs
     set_input_delay {*}$outside -min 0.0 $aid_inputs
 } else {
-    # shift: 40% of the period each side of every port, from the clock at the pin
-    set_input_delay -clock l1_clk -max 16.0 $l1_inputs
-    set_input_delay -clock l1_clk -min 0.0 $l1_inputs
-    set_input_delay -clock l5_clk -max 16.0 $l5_inputs
-    set_input_delay -clock l5_clk -min 0.0 $l5_inputs
-    set_input_delay -clock host_clk -max 16.0 $host_inputs
-    set_input_delay -clock host_clk -min 0.0 $host_inputs
+    # shift: 40% of the period each side of the outputs, from the clock at the pin
     set_output_delay -clock host_clk -max 16.0 $host_outputs
     set_output_delay -clock host_clk -min 0.0 $host_outputs
-    set_input_delay -clock core_clk -max 16.0 $aid_inputs
-    set_input_delay -clock core_clk -min 0.0 $aid_inputs
 
-    # With scan_en high every flop takes SCD, so no functional input is captured.
-    # The library's hold check on a scan flop's D has no condition on SCE, which
-    # would otherwise ask for some 4 ns of delay on every input against the tree.
-    set_false_path -hold -from [concat $l1_inputs $l5_inputs $aid_inputs $host_inputs]
+    # With scan_en high every flop takes SCD, so no functional input is captured and
+    # the tester holds them. They are bounded like asynchronous inputs, because the
+    # library's hold check on a scan flop's D has no condition on SCE and would ask
+    # for some 4 ns of delay on every input against the tree.
+    set functional_inputs [concat $l1_inputs $l5_inputs $aid_inputs $host_inputs]
+    set_max_delay 8.0 -ignore_clock_latency -from $functional_inputs
+    set_false_path -hold -from $functional_inputs
 }
 
 # scan chains and test controls

@@ -11,8 +11,9 @@ for {set chain 0} {$chain < 20} {incr chain} {
 lappend chain_clock l1_clk l5_clk host_clk
 
 # chain heads and tails
-# Each side gets 40% of the chain clock's period, from the chain clock at the pin. In
-# functional mode the chains do not shift, but the ports keep the same share.
+# Each side gets 40% of the chain clock's period. In shift the budget counts from the
+# clock at the pin. In functional mode the chains do not shift, and the ports keep the
+# same share from the mean register arrival, like the other internal-facing ports.
 for {set chain 0} {$chain < 23} {incr chain} {
     set clock [lindex $chain_clock $chain]
     set head [get_ports "scan_in\[$chain\]"]
@@ -24,10 +25,11 @@ for {set chain 0} {$chain < 23} {incr chain} {
         set_output_delay -clock $clock -min 0.0 $tail
     } else {
         set budget [expr {0.4 * $period($clock)}]
-        set_input_delay -clock $clock -max $budget $head
-        set_input_delay -clock $clock -min 0.0 $head
-        set_output_delay -clock $clock -max $budget $tail
-        set_output_delay -clock $clock -min 0.0 $tail
+        set outside [at_mean_arrival $clock]
+        set_input_delay {*}$outside -max $budget $head
+        set_input_delay {*}$outside -min 0.0 $head
+        set_output_delay {*}$outside -max $budget $tail
+        set_output_delay {*}$outside -min 0.0 $tail
 
         # With scan_en low a tail only mirrors its last flop and nothing outside
         # samples it, so setup to the tails is not timed in functional mode. The

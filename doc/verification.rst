@@ -11,8 +11,10 @@ layout at both levels, and a few scripts of our own cover the targets that
 sign-off does not measure.
 
 The model, both testbenches and the RTL are in place, and CI runs the function
-checks of sign-off at both levels. The layout checks of sign-off and our own
-scripts have not run yet. The status columns below say where each item stands.
+checks of sign-off at both levels with the two RTL checks of our own. Both
+levels have been routed and taken through the full sign-off run, and the own
+scripts have run on the routed levels. The status columns below say where each
+item stands and which run gave its figure.
 
 Model
 -----
@@ -54,13 +56,17 @@ cycle, which is faster than the front end ever delivers them, and compares every
 (``channel_NAME_cfg.hex``, ``_smp.hex`` and ``_exp.hex``) with the register
 writes, the samples with their counts, markers and restarts, and the expected
 beats. ``+case=NAME`` selects the case and ``+ready_pct`` holds ``dft_ready`` low
-at random. A missing vector file fails the run. Status: in place, 4 of 4 pass.
+at random. A missing vector file fails the run. Inputs change on the falling
+edge of the clock, so the RTL and the netlists take every input in the same
+cycle. The ``restart`` case starts from random flop values, and every output is
+checked from the first edge after reset. Status: in place, 4 of 4 pass on the
+RTL and on both netlists.
 
 Top-level testbench
 -------------------
 
 ``tb/neman_corr_tb.sv`` runs under Verilator with every clock at its period, in
-11 runs that take under 40 s together. Every run configures its channels before
+12 runs that take under 40 s together (15.5 s in sign-off's bench check). Every run configures its channels before
 it assigns them and reads the configuration back, and every run compares the map
 stream and the estimator's registers with the model. The two ``reset_min`` runs
 differ in ``+seed`` and start from random flop values (``+verilator+rand+reset+2``
@@ -103,9 +109,15 @@ run                         content                                             
 ``+test=mapflow``           ``map_ready`` held low in mid-map across swaps, the   in place, pass
                             overrun on the following maps, a host reset in
                             mid-stream and random backpressure (DR-5, DR-17)
-``+test=loop_release``      the delay loop running from a clean estimate, and     in place, pass
-                            the last channel released while the estimator and
-                            the loop have work (DR-19)
+``+test=loop_release``      the delay loop running from a clean estimate on       in place, pass
+                            channel 3, and the last channel released while the
+                            estimator and the loop have work (DR-19)
+``+test=exact``             constant samples give bin-exact maps on every         in place, pass
+                            channel and band, twin channels 1 and 2 with the
+                            same carrier and half-chip steps back give equal
+                            maps word for word, and a short L1 clock overruns
+                            the FIFO, where taken plus dropped samples must
+                            equal those presented
 ==========================  ====================================================  ===============
 
 The IONO check of DR-9, an unchanged ionospheric delay across an L1 count restart

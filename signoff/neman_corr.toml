@@ -35,13 +35,12 @@ stage = "layout"
 reason = "scan is inserted by the flow after synthesis; functional mode holds scan_en and test_mode low"
 
 # Scan ports in functional mode: the chains do not shift, so they get 40% of
-# their chain clock's period on each side, from the clock at the pin as in shift
+# their chain clock's period on each side, from the mean register arrival
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.478]
 output_ns = [0.0, 3.478]
-against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
