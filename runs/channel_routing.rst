@@ -54,3 +54,34 @@ corr_channel-6 carried the fixes above and routed clean again (flow setup
 +0.360 ns, hold -0.017 ns at the fast corner), at 53.48% utilisation. The
 partition was then resized from 1508.64 x 1043.28 um to 1530.24 x 1058.40 um,
 so that the routed cells and SRAMs take 52% of the core (corr_channel-7).
+
+Sign-off of corr_channel-7 (``signoff run signoff/corr_channel.toml --record``)
+passed 27 checks and failed one::
+
+    FAIL  electrical   slew/func/slow_1p08V_125C: 4 pins over; worst
+          u_l1_lags/restart_q[3]$_DFFE_PN0P_/D 2.683 ns (at most 2.507)
+    SIGNOFF FAIL corr_channel (not signed off): 27 passed; failed: electrical
+
+    setup_slack_ns 0.071 (func, slow)    hold_slack_ns 0.018 (fast)
+    clock_latency_ns 2.201               clock_skew_ns 0.407
+    placed_cells 42839                   utilisation_pct 52.65
+    drc_violations 0 (DRC and LVS pass)  ir_drop_pct 0.106
+    power_mw 17.8 (channel bench, typical)
+
+The four slew misses sit on the dump-close nets that run from ``dump_ctrl`` to
+the lag banks, where sign-off's extraction reads more wire than the flow's
+estimate even with 20% slew margin in repair. They are the next fix, by an ECO
+on the routed database or more margin. Utilisation came out at 52.65%, a little
+above 52%, because repair with the new margins added 1.5% of cell area.
+
+=========================  ==============  ==============  ==============
+figure                     corr_channel-5  corr_channel-6  corr_channel-7
+=========================  ==============  ==============  ==============
+outline (um)               1508.64 x       1508.64 x       1530.24 x
+                           1043.28         1043.28         1058.40
+placed cells               41,854          42,407          42,839
+utilisation                53.18%          53.48%          52.65%
+setup WNS, sign-off (ns)   -0.144          not run         +0.071
+hold WNS, sign-off (ns)    -0.009          not run         +0.018
+sign-off                   5 checks fail   not run         1 check fails
+=========================  ==============  ==============  ==============

@@ -17,3 +17,4 @@ neman_corr-3,place,-0.054,-0.059,-0.710,,,636871,32156
 corr_channel-5,final,0.171,0.000,0.022,0,0,726707,41854
 corr_channel-5,signoff,-0.144,-0.219,-0.009,0,0,726707,41854
 corr_channel-6,final,0.360,0.000,-0.017,0,0,731318,42407
+corr_channel-7,signoff,0.071,0.000,0.018,0,0,742389,42839
