@@ -14,7 +14,10 @@ proc fail {message} {
 }
 
 # Libraries of the corner
-foreach lib $::env(FLAT_LIBS) {
+if {![info exists ::env(FLAT_LIBS_$corner)] || [llength $::env(FLAT_LIBS_$corner)] == 0} {
+    fail "no libraries given for $corner"
+}
+foreach lib $::env(FLAT_LIBS_$corner) {
     if {![file readable $lib]} {
         fail "no library $lib"
     }

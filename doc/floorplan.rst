@@ -48,29 +48,28 @@ have room.
 Measured sizes
 --------------
 
-The channel synthesises to 35,018 cells and places 39,619 at ``LAGS`` = 24 (run
-corr_channel-4), against the 17,600 or so of the estimate above. The partition
-was therefore resized to 1508.64 x 1043.28 um for 52% after the clock tree, and
-it is 48.4% utilised after placement and 52.9% after the tree.
+The channel synthesises to 37,297 cells and, routed, holds 42,839 placed cells
+at ``LAGS`` = 24 (run corr_channel-7), against the 17,600 or so of the estimate
+above. Its cells take 0.742 mm2 beside the SRAMs' 0.099 mm2. The partition was
+therefore sized from the routed figures of the run before it, to
+1530.24 x 1058.40 um (3,168 sites by 278 rows of core), which came out 52.65%
+utilised once repair with its new margins had added 1.5% of cell area.
 
 The top's side is no longer fixed by hand. ``flow/common/top_floorplan.tcl``
 reads the partition's abstract and applies the two arm rules above, and the
-east arm's height still binds, giving S = (2 x 1043.28 + 40) / 0.60 =
-3544.32 um after snapping to the site width. The east arm's width of 0.45 S
-then leaves 86.4 um beside the partitions for the L5 strip, the channels
-between partitions come out at 37.8 um, and the map SRAMs' logic channels are
-held at 179 um (run neman_corr-2).
+east arm's height still binds, giving S = (2 x 1058.40 + 40) / 0.60 =
+3594.72 um after snapping to the site width (run neman_corr-5). The east arm's
+width of 0.45 S then leaves about 87 um beside the partitions for the L5 strip,
+and the channels between partitions come out at 37.8 um.
 
 ==============================  ===============  ==========================
 figure                          plan             layout
 ==============================  ===============  ==========================
-partition outline (um)          1250 x 855       1508.64 x 1043.28
-partition utilisation           52.3%            48.4% placed, 52.9% after
-                                                 the tree
-side S (um)                     2920             3544.32
+partition outline (um)          1250 x 855       1530.24 x 1058.40
+partition utilisation           52.3%            52.65% routed
+side S (um)                     2920             3594.72
 channels between partitions     at most 40 um    37.8 um
-L5 strip                        60 um            86.4 um
-map SRAM logic channels         about 180 um     179 um
+L5 strip                        60 um            about 87 um
 ==============================  ===============  ==========================
 
 Regions
@@ -212,8 +211,10 @@ the top's share covers the path from the sources across the block to those pins.
 Clocks
 ------
 
-Both levels still use the flow's stock clock tree. The trunk and hub described
-here are the plan and are not built yet.
+The partition uses the flow's tree builder. At the top, ``flow/neman_corr/trunk.tcl``
+builds the trunk and the hub before the tree, and ``flow/neman_corr/balance.tcl``
+pads early leaves after it. The figures measured on the routed top follow the
+plan below.
 
 ``core_clk`` enters at the middle of the south edge (x = 1.46 mm). A trunk of
 placed buffers runs north to the hub at the foot of the bend column, about
@@ -249,6 +250,36 @@ arrive by the next edge at the gate. That leaves 8.695 - 1.65 - 0.261 = 6.8 ns f
 register's clock-to-output, a short wire and the gate's setup, or about 6.5 ns of
 slack (DR-12). The path stays short because the register is at the hub, and the
 trunk report gives each enable's slack.
+
+Built tree
+~~~~~~~~~~
+
+In run neman_corr-5 the hub sits in the bend column 1.41 mm north of the
+``core_clk`` pin. The trunk is seven sg13g2_buf_16 about 230 um apart, and the
+six gates sit in one row at the hub with their enable registers in the row
+above (``maps`` and ``est`` share one register, which synthesis merged). Each
+channel gate drives a line of buffers to its partition's ``clk`` pin, and the
+shorter lines are padded at the hub. The ungated, maps and estimator roots are
+padded so that their latest leaves land with the partitions'. After the tree,
+leaf nets more than 0.6 ns early get delay cells (2,153 cells in 995 nets).
+Measured by ``make check-clock`` on the routed top at the slow corner:
+
+==========================================  ===========
+figure                                      ns
+==========================================  ===========
+trunk, pin to the gates' clock pins         0.856
+partition ``clk`` pins                      2.21 to 2.33
+partition's own tree                        1.93 to 2.35
+map SRAM clocks                             3.83 to 3.95
+top registers, earliest                     3.663
+latest leaf (insertion)                     4.686
+block skew                                  1.022
+==========================================  ===========
+
+The trunk is slower than planned (0.86 against 0.6 ns), and the partitions'
+trees are longer (2.35 against 1.3 ns), so the insertion of 4.69 ns leaves only
+0.41 ns to the limit. Block skew misses 0.8 ns because the top's earliest leaves
+came out 0.6 ns earlier after routing than the balancing step estimated.
 
 Every SRAM clock is taken from its tree up to 0.4 ns ahead of its logic, within
 the skew limits. For a 512x32 read of 6.7 ns this leaves

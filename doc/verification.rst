@@ -130,30 +130,34 @@ Sign-off
 ``signoff/neman_corr.toml`` and ``signoff/corr_channel.toml`` each include the
 specification's limits. The partition is run whole, then the top.
 
-===========================  ============================================================  ==============================================
-checks                       limit                                                         status
-===========================  ============================================================  ==============================================
-bench                        every run passes on the RTL                                   pass at both levels (CI)
-coverage                     90% of lines and of branches over all runs                    channel passes (CI), top from RTL freeze
-mutants                      26 of 30 drawn mutants caught, and 14 of 20 in control logic  channel passes (CI), top in CI
-gatesim                      every run passes on the synthesised and final netlists, from  not run yet
-                             three random starts and from all ones
-size                         within the planned cells (35,000 partition, 27,000 top)       not run yet
-equiv, rtl, structure        final netlist equal to the synthesised one and to the RTL     not run yet
-crossings                    every crossing and asynchronous input has its scheme, each    not run yet
-                             bounded by at most 8.0 ns
-slack, clocks, electrical    ``func`` and ``shift`` at the slow and fast corners, with     not run yet
-                             extracted parasitics and 5% derates, setup uncertainty 3% of
-                             the period and hold uncertainty 50 ps
-sdc, constrained,            port budgets of :doc:`interface`, no unconstrained path,      pass in ``signoff --early`` at both levels (CI)
-exceptions                   every exception with its reason
-placement, macros, grid,     legal placement, every SRAM supply bar on the grid, clean     not run yet
-routing, antenna             routing and antennas
-power, ir                    static drop at most 1.0% in a partition and 2.0% at the top   not run yet
-drc, lvs                     the kit's decks, no waiver                                    not run yet
-goals                        ``bench_sample_rate_msps`` at least 57.25                     not run yet
-levels                       the partition passes at its own level on the same GDS         not run yet
-===========================  ============================================================  ==============================================
+=========================  ==========================================================  ==================================================
+checks                     limit                                                       status (corr_channel-7, neman_corr-5)
+=========================  ==========================================================  ==================================================
+bench                      every run passes on the RTL                                 pass at both levels (CI)
+coverage                   90% of lines and of branches over all runs                  pass at both levels (CI): top 98.3% and 96.2%,
+                                                                                       channel 98.1% and 97.7%
+mutants                    26 of 30 drawn mutants caught, and 14 of 20 in control      pass at both levels (CI): top 27 and 18, channel
+                           logic                                                       27 and 17
+gatesim                    every run passes on the synthesised and final netlists,     pass at both levels
+                           from three random starts and from all ones
+size, equiv, rtl,          planned cells (35,000 partition, 27,000 top), final         pass at both levels
+structure                  netlist equal to the synthesised one and to the RTL
+crossings                  every crossing and asynchronous input has its scheme        pass at both levels
+slack                      ``func`` and ``shift`` at every corner, with extracted      channel passes (+0.071 ns setup, +0.018 ns hold);
+                           parasitics and 5% derates                                   top fails (setup -2.058 ns on chain heads, hold
+                                                                                       -0.022 and -0.099 ns)
+clocks, electrical         trees, clock slew, port skew; slew, capacitance, fanout     channel: 4 slew misses; top: sample and host
+                                                                                       clocks without a tree, slew and capacitance
+                                                                                       misses at the map SRAMs
+sdc, constrained,          port budgets of :doc:`interface`, no unconstrained path,    pass at both levels
+exceptions                 every exception with its reason
+placement, macros, grid,   legal placement, every SRAM supply bar on the grid, clean   pass at both levels
+routing, antenna           routing and antennas
+power, ir                  static drop at most 1.0% in a partition and 2.0% at the     pass at both levels (0.106% in the partition)
+                           top
+drc, lvs                   the kit's decks, no waiver                                  channel passes both; top LVS passes, top DRC not
+                                                                                       run to the end
+=========================  ==========================================================  ==================================================
 
 Own checks
 ----------
@@ -162,46 +166,66 @@ These scripts cover what sign-off does not measure. Each one is first shown to
 fail on a bad input, and a script that cannot run fails. While a target is
 unmet it stands in ``signoff/pending`` under a key of its own, with its figure.
 
-==========================  ==============================================================  =============================
-check                       limit                                                           status
-==========================  ==============================================================  =============================
-floorplan check             ``flow/check_floorplan.tcl`` holds the placed channel to        in place, runs in CI, and
-                            :doc:`floorplan` (routing layers, outline aspect,               fails as it must on a channel
-                            utilisation, SRAMs fixed in R0 on the north edge, keep-outs,    held to the west pin edge
-                            pin side and groups, supply pins on TopMetal1, scan flops,
-                            test enables and chain ports)
-scan shift simulation       a pattern shifted through each of the 23 chains of the final    not written yet
-                            netlists at 40 ns comes out unchanged, and every scan flop is
-                            on exactly one chain
-four-state reset            Icarus from an all-X start: after each reset, no ``reg_ack``,   not written yet
-simulation                  ``map_valid``, ``map_last``, ``dft_valid`` or ``sts_running``
-                            is unknown
-flat timing                 both levels' final netlists with their parasitics in one        not written yet
-                            session, ``func`` and ``shift``, slow and fast: no negative
-                            setup or hold slack
-insertion and skew          ``core_clk`` insertion at most 5.1 ns to every flop and SRAM,   not written yet
-                            skew at most 0.8 ns block-wide and 0.5 ns in each partition
-gate clock-pin spread       the six regional gates' clock pins within 150 ps                not written yet
-idle power ratio            standard-cell power of ``+test=idle`` at most 18% of            not written yet
-                            ``+test=workload``'s
-partition utilisation and   52% in each partition as sign-off counts it, plain channels     not written yet
-channel widths              at most 40 um
-sample latency              4 core cycles from the FIFO output register to the lag          not written yet
-                            accumulators, equal in every channel (at most 6)
-trunk report                arrival at each gate and each enable's slack, no negative       not written yet
-                            slack at either corner
-==========================  ==============================================================  =============================
+========================  ==================================================  ==============================================
+check (``make check-``)   what it holds                                       result (corr_channel-7, neman_corr-5)
+========================  ==================================================  ==============================================
+floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pass, 22 of 22; fails as it must on a channel
+(``channel-check``)       channel to :doc:`floorplan`: routing layers,        held to the west pin edge (CI)
+                          outline, utilisation, SRAMs, keep-outs, pin side
+                          and groups, supply pins, scan flops, test enables
+                          and the four chains traced port to port
+``four-state``            Icarus from an all-X start at the top and on the    pass, no unknown value in 3,182 sampling
+                          channel alone, with the kit's SRAM and clock-gate   instants; fails on a copy of ``ch_ctrl.sv``
+                          models: after every reset no ``reg_ack``,           without the reset of ``run`` (CI)
+                          ``map_valid``, ``map_last``, ``scan_out``,
+                          ``dft_valid``, ``dft_hdr``, ``dft_start`` or
+                          ``sts_running`` is unknown, nor qualified data
+``sample-latency``        a marked sample per band through the top: core      pass, 4 cycles in every channel and band;
+                          edges from the FIFO pop to each lag accumulator's   fails on a copy with one more register on
+                          first change, equal over lags and channels, at      ``u_ch2``'s L1 samples (CI)
+                          most 6
+``scan-shift``            Icarus on the layout netlists with models from the  channel: 4 chains of 1,250 pass; top at
+                          Liberty: each chain traced from ``scan_in`` to      placement (neman_corr-3): all 23 chains pass;
+                          ``scan_out`` on one clock, every scan flop on a     fails on a channel netlist with one chain
+                          chain, a random pattern out unchanged after its     broken
+                          length, no unknown after the flush
+``clock``                 ``core_clk`` insertion to every flop and SRAM       insertion 4.686 ns, partition skew 0.425 ns,
+                          (5.1 ns), skew block-wide (0.8 ns) and in the       gate spread 0 ps and every enable's slack
+                          partition (0.5 ns), the six gates' spread           (3.3 to 4.7 ns) pass; block skew 1.022 ns
+                          (150 ps), and the trunk report                      fails; the bad run with one gate moved 1 mm
+                                                                              fails on its spread
+``utilisation``           placed cells and macros over the channel's core,    52.65%, fails; a copy padded to 55% fails
+                          fill and decap aside, 51.5% to 52.5%
+``channel-widths``,       plain channels between stacked partitions at most   37.8 um, pass; each partition's region,
+``partition-placement``   40 um; each partition's arm, orientation and pin    orientation and pin edge pass (23 of 23);
+                          edge as :doc:`floorplan` gives                      a moved and a turned copy fail
+``idle-power``            standard-cell power of ``+test=idle`` against       12.1 of 145.0 mW, 8.3%, pass; fails with the
+                          ``+test=workload`` at the typical corner, with      workload's activity in place of the idle
+                          activity from the benches on the final netlists     one
+                          and parasitics of both levels, at most 18%
+``flat-timing``           the top's and the channels' final netlists with     see the run record
+                          their parasitics in one session per corner and
+                          mode, every driver annotated: no negative setup
+                          or hold slack
+========================  ==================================================  ==============================================
+
+The idle figure rests on activity that reaches about one net in six straight
+from the simulation (registers and ports); OpenSTA propagates the rest, so
+glitches are left out. The reset simulation under-reports unknown values that
+spread through control logic, because Icarus takes an unknown condition as
+false. The scan shift simulation has no delays, so hold at the chain heads is
+left to timing.
 
 Continuous integration
 ----------------------
 
 ``make ci`` runs on every change. It runs the model's tests, then
-``signoff run --only lock,design,bench,coverage,mutants`` on the channel and
-``--only lock,design,bench,mutants`` on the top, so the top's coverage joins at
-RTL freeze. It takes ``corr_channel`` through placement, where the flow stops on
-an unmatched constraint or an untimed endpoint, runs the floorplan check on the
-placed channel and runs it again on a copy held to the west pin edge, which must
-fail. Last comes ``signoff run --early`` on the placed channel and on the
-synthesised top. The full ``signoff run`` on routed levels and the own checks
-above take hours and run outside CI. Their results will go to ``runs/`` and the
-README.
+``signoff run --only lock,design,bench,coverage,mutants`` at both levels, then
+the four-state and sample latency checks with their bad-input runs. It takes
+``corr_channel`` through placement, where the flow stops on an unmatched
+constraint or an untimed endpoint, runs the floorplan check on the placed
+channel and runs it again on a copy held to the west pin edge, which must fail.
+Last comes ``signoff run --early`` on the placed channel and on the top
+synthesised against the channel's views from its clock tree database. The full
+``signoff run`` on routed levels and the other own checks take hours and run
+under ``make signoff``, outside CI. Their results are in ``runs/``.

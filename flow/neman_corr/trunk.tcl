@@ -373,6 +373,12 @@ foreach root $tree_roots {
     lappend clock_nets {*}[trunk::clock_nets_below $root]
 }
 
+# The sample and host clocks get trees of their own, or their ports drive every
+# register of the domain directly
+foreach name {l1_clk l5_clk host_clk} {
+    lappend clock_nets {*}[trunk::clock_nets_below [[$block findBTerm $name] getNet]]
+}
+
 # The trunk is legalised here and then held, since the tree builder would otherwise move
 # the roots' buffers to the middle of their sinks, away from the pads at the hub.
 detailed_placement

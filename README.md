@@ -10,46 +10,58 @@ NCOs and streams the maps to the payload processor. The channel partition
 `corr_channel` (two 256x32 SRAMs) is hardened once and placed four times under
 the flat top `neman_corr`.
 
-![neman_corr placed](runs/neman_corr_placed.png)
+![neman_corr routed](runs/neman_corr_routed.png)
 
-The picture is the placed top (run `neman_corr-2`): the L-shaped outline with
+The picture is the routed top (run `neman_corr-5`): the L-shaped outline with
 the front end's notch in the northeast, the four partitions in the two arms and
-the map SRAMs in facing rows in the southwest.
+the map SRAMs in facing rows in the southwest, with the top logic between them
+and up the bend column.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesised and placed at
-full size with `LAGS` = 24, the RTL passes its benches, and the channel meets
-setup at placement. Routing, the clock trunk, chain stitching at the top and
-the full `signoff run` are not done yet. The figures below come from commit
-`c077138` (RTL and flow; the scan SDC fix of the next commit was applied by re-timing the placed top) and the runs named in `runs/runs.csv`.
+The design is **not signed off**. Both levels are routed to GDS at full size
+with `LAGS` = 24 and have been through the sign-off command. The channel passes
+27 of 28 checks, DRC and LVS among them, and misses the slew limit on four
+pins. The top passes LVS, crossings, gate-level simulation and 21 other checks
+and fails electrical, slack and clocks; its DRC was not run to the end in
+this pass (one deck ran for over two hours on the first routed top). The
+figures below come from runs `corr_channel-7` and `neman_corr-5`, built from
+commit `31d4cb0`, with the constraints and sign-off configuration of commit
+`2d3fc91` (`runs/runs.csv`, `runs/signoff.csv`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clock | 115 MHz (8.695 ns) | channel WNS +0.086 ns at placement, -0.108 ns after the tree (slow, 5% OCV, 3% uncertainty) | corr_channel-4 | near |
-| clock, top | 8.695 ns | top WNS -3.24 ns at placement | neman_corr-2 | open |
-| placed cells | about 83,500 | 4 x 39,619 + 31,822 = 190,298 at the minimum `LAGS` of 24 | corr_channel-4, neman_corr-2 | missed |
-| cells at synthesis (ABC buffers removed) | plan 17,500 / 13,500 | 35,018 channel, 25,142 top | corr_channel-4, neman_corr-2 | over plan |
-| partition utilisation | 52% | 48.4% placed, 52.9% after the tree | corr_channel-4 | met after tree |
-| partition outline | about 1.25 x 0.86 mm | 1.509 x 1.043 mm | corr_channel-4 | grown |
-| outline side S | about 2.92 mm | 3.544 mm | neman_corr-2 | grown |
-| channels between partitions | at most 40 um | 37.8 um | neman_corr-2 | met |
-| sample rate, workload | at least 57.25 MS/s | 57.286 MS/s | `neman_corr_tb +test=workload` | met |
-| benches | all runs pass | channel 4 of 4, top 11 of 11 | signoff `--only bench` | met |
-| coverage (channel) | 90% lines and branches | passes | signoff `--only coverage` | met |
-| mutants (channel) | 26 of 30, 14 of 20 | passes | signoff `--only mutants` | met |
-| mutants (top) | 26 of 30, 14 of 20 | 21 of 30 caught, control logic passes | signoff `--only mutants` | open |
-| constraints | signoff `--early` | PARTIAL (sdc, constrained, exceptions pass) at both levels | CI | met |
-| insertion, skew, gate spread, idle power, IR drop, DRC, LVS | specification | not measured yet | | open |
+| clock, channel | 115 MHz (8.695 ns) | sign-off setup +0.071 ns, hold +0.018 ns, both modes and all corners | corr_channel-7 | met |
+| clock, top | 8.695 ns | flow +0.394 ns; sign-off setup -2.058 ns on scan heads, hold -0.022 ns (func) and -0.099 ns (shift) | neman_corr-5 | open |
+| timing at placement | within 5% (-0.43 ns) | channel +0.086 ns, top -0.054 ns | corr_channel-4, neman_corr-3 | met |
+| placed cells | about 83,500 | 4 x 42,839 + 38,866 = 210,222 at the minimum `LAGS` of 24 | corr_channel-7, neman_corr-5 | missed |
+| partition utilisation | 52% | 52.65% | corr_channel-7 | near |
+| partition outline | about 1.25 x 0.86 mm | 1.530 x 1.058 mm | corr_channel-7 | grown |
+| outline side S | about 2.92 mm | 3.595 mm | neman_corr-5 | grown |
+| channels between partitions | at most 40 um | 37.8 um | neman_corr-5 | met |
+| insertion | at most 5.1 ns | 4.686 ns | neman_corr-5 | met |
+| skew, block and partition | 0.8 ns, 0.5 ns | 1.022 ns, 0.425 ns | neman_corr-5 | open, met |
+| regional gate spread | 150 ps | 0 ps (0.856 ns at all six) | neman_corr-5 | met |
+| idle power | at most 18% of the workload's | 12.1 of 145.0 mW, 8.3% | neman_corr-5 | met |
+| sample latency | equal, at most 6 cycles | 4 cycles in every channel and band | RTL | met |
+| IR drop | 1.0% partition, 2.0% top | 0.106% partition | corr_channel-7 | met |
+| DRC, LVS | kit decks, no waiver | channel clean; top LVS clean, DRC not finished | both | open |
+| sample rate, workload | at least 57.25 MS/s | 57.288 MS/s | `neman_corr_tb +test=workload` | met |
+| benches, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass at both levels: top 98.3% lines, 27 of 30 | signoff | met |
+| scan chains | 4 per partition, 4 + 3 at the top | 1,250 x 16, 1,517 x 4, 120, 120, 180; shift simulation passes | own check | met |
 
 The placed-cell target cannot be reached with this datapath. Each channel
 holds 96 accumulators of 24 bits, and without a full-adder cell in the library
 each one maps to about 150 cells plus its flops, so the lag banks alone are
 about 17,000 cells at `LAGS` = 24. `LAGS` is therefore at its lowest accepted
-value, which is the value nearest the target. `runs/corr_channel_first_placement.rst`
-gives the counts.
+value, which is the value nearest the target.
 
-What is open stands in `signoff/pending`, one row each with its figure.
+What is open stands in `signoff/pending`, one row each with its figure. The
+main items are the top's sample and host clocks, which the clock stage left
+without a tree (`flow/neman_corr/trunk.tcl` now hands them to the tree builder,
+a change that has not been run yet), the chain heads' setup in functional mode,
+the block skew after routing, the slew misses at both levels and the top's
+DRC. The RTL is not frozen yet.
 
 ## Layout of the repository
 
@@ -61,30 +73,35 @@ What is open stands in `signoff/pending`, one row each with its figure.
 | `tests/cases/` | vectors the model generates for the channel bench |
 | `constraints/` | SDC by level, with the scan ports in a file of their own |
 | `flow/` | Tcl flow library (`common/`), one folder per level, synthesis script, floorplan check |
+| `checks/` | the project's own sign-off scripts, each with a make fragment |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, floorplan and clocking, design review, verification plan |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run tables, run records and layout pictures |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
-`read_slang`), the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, Verilator, Icarus
-Verilog, GNU make and Python 3 with pytest (installed by `.ci/run`).
+OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD, OpenSTA and Yosys (with
+`read_slang`), KLayout, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`,
+Verilator, Icarus Verilog, GNU make and Python 3 with pytest (installed by
+`.ci/run`).
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the function checks of
-`signoff` at both levels (lock, design, bench, the channel's coverage and both
-levels' mutants), the channel flow through placement with its floorplan check
-and that check's run on a bad configuration, and `signoff run --early` on the
-placed channel and on the synthesised top.
+`signoff` at both levels (lock, design, bench, coverage, mutants), the
+four-state reset and sample latency checks with their runs on bad inputs, the
+channel flow through placement with its floorplan check and that check's run
+on a bad configuration, and `signoff run --early` on the placed channel and on
+the synthesised top.
 
 | target | what it does |
 |---|---|
-| `make channel-place` | the channel from RTL to a placed database (`channel-cts`, `channel-views` go on) |
-| `make top-place` | the top from RTL and the channel's views to a placed database |
-| `make channel-figures top-figures` | cell counts, area and slack of the placed levels |
+| `make channel-final` | the channel from RTL to GDS (`channel-place`, `channel-cts`, `channel-grt`, `channel-route` stop earlier) |
+| `make channel-views` | the partition's abstract, Liberty views (one session a corner) and GDS for the top |
+| `make top-final` | the top from RTL and the channel's views to GDS |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then every own check and its bad-input run |
+| `make check-NAME` | one own check: `four-state`, `sample-latency`, `scan-shift`, `clock`, `utilisation`, `channel-widths`, `partition-placement`, `idle-power`, `flat-timing` |
 | `make ci` | the checks above |
 
 Stages redo when the content of their inputs changes. `build/` holds every
