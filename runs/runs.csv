@@ -18,3 +18,5 @@ corr_channel-5,final,0.171,0.000,0.022,0,0,726707,41854
 corr_channel-5,signoff,-0.144,-0.219,-0.009,0,0,726707,41854
 corr_channel-6,final,0.360,0.000,-0.017,0,0,731318,42407
 corr_channel-7,signoff,0.071,0.000,0.018,0,0,742389,42839
+neman_corr-5,final,0.394,0.000,-0.050,0,0,786176,38866
+neman_corr-5,signoff,-2.058,,-0.099,0,,786176,38866
