@@ -21,11 +21,12 @@ check-flat-timing:
 	@mkdir -p $(FLAT_WORK)
 	@failed=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		status=0; \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_CHANNEL_DIR=$(FLAT_CHANNEL_DIR) \
 		FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_SDC=constraints/neman_corr.sdc FLAT_OUT=$(FLAT_WORK) \
 		FLAT_LIBS_slow_1p08V_125C="$(FLAT_LIBS_slow_1p08V_125C)" FLAT_LIBS_typ_1p20V_25C="$(FLAT_LIBS_typ_1p20V_25C)" \
 		FLAT_LIBS_fast_1p32V_m40C="$(FLAT_LIBS_fast_1p32V_m40C)" \
-		status=0; timeout 1800 sta -no_splash -exit -threads 4 checks/flat_timing.tcl > $(FLAT_WORK)/$${mode}_$$corner.log 2>&1 \
+		timeout 1800 sta -no_splash -exit -threads 4 checks/flat_timing.tcl > $(FLAT_WORK)/$${mode}_$$corner.log 2>&1 \
 			|| status=$$?; grep -h "^PASS flat_timing\|^FAIL flat_timing" $(FLAT_WORK)/$${mode}_$$corner.log \
 			|| echo "FAIL flat_timing $$mode $$corner: no verdict (exit $$status), see $(FLAT_WORK)/$${mode}_$$corner.log"; \
 		grep -q "^PASS flat_timing" $(FLAT_WORK)/$${mode}_$$corner.log && [ $$status -eq 0 ] || failed=1; \

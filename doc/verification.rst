@@ -184,8 +184,8 @@ floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pa
                           edges from the FIFO pop to each lag accumulator's   fails on a copy with one more register on
                           first change, equal over lags and channels, at      ``u_ch2``'s L1 samples (CI)
                           most 6
-``scan-shift``            Icarus on the layout netlists with models from the  channel: 4 chains of 1,250 pass; top at
-                          Liberty: each chain traced from ``scan_in`` to      placement (neman_corr-3): all 23 chains pass;
+``scan-shift``            Icarus on the layout netlists with models from the  pass: 23 chains, 26,488 scan flops, every one
+                          Liberty: each chain traced from ``scan_in`` to      on a chain, 0 mismatches after 3,098 shifts;
                           ``scan_out`` on one clock, every scan flop on a     fails on a channel netlist with one chain
                           chain, a random pattern out unchanged after its     broken
                           length, no unknown after the flush
@@ -203,10 +203,10 @@ floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pa
                           ``+test=workload`` at the typical corner, with      workload's activity in place of the idle
                           activity from the benches on the final netlists     one
                           and parasitics of both levels, at most 18%
-``flat-timing``           the top's and the channels' final netlists with     see the run record
-                          their parasitics in one session per corner and
-                          mode, every driver annotated: no negative setup
-                          or hold slack
+``flat-timing``           the top's and the channels' final netlists with     fails: setup -2.370 ns (func, slow) at the
+                          their parasitics in one session per corner and      chain heads, hold -0.155 ns (shift, fast);
+                          mode, every driver annotated: no negative setup     shift slow passes, typical not run; fails as
+                          or hold slack                                       it must without one partition's parasitics
 ========================  ==================================================  ==============================================
 
 The idle figure rests on activity that reaches about one net in six straight

@@ -87,9 +87,13 @@ clock                  insertion 4.686 ns, block skew 1.022 ns, partition   fail
 channel-widths         37.8 um                                              pass
 partition-placement    23 of 23 items                                       pass
 idle-power             12.1 of 145.0 mW, 8.3%                               pass
-flat-timing            func, slow: setup -2.370 ns (the chain heads, the    fail
-                       partitions' included), hold +0.022 ns, every
-                       driver annotated
+scan-shift             23 chains, 26,488 scan flops, 3,098 shifts, 0        pass
+                       mismatches
+flat-timing            func slow: setup -2.370 ns (the chain heads, the     fail
+                       partitions' included), hold +0.022 ns; func fast:
+                       hold -0.022 ns; shift fast: hold -0.155 ns; shift
+                       slow passes; every driver annotated; typical not
+                       run; fails as it must without u_ch3's parasitics
 =====================  ===================================================  ========
 
 =========================  ============  ============
