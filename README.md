@@ -39,6 +39,7 @@ commit `31d4cb0`, with the constraints and sign-off configuration of commit
 | partition outline | about 1.25 x 0.86 mm | 1.530 x 1.058 mm | corr_channel-7 | grown |
 | outline side S | about 2.92 mm | 3.595 mm | neman_corr-5 | grown |
 | channels between partitions | at most 40 um | 37.8 um | neman_corr-5 | met |
+| flat timing | no negative slack, every corner and mode | setup -2.370 ns (func, slow, chain heads), hold -0.155 ns (shift, fast); typical not run | neman_corr-5 | open |
 | insertion | at most 5.1 ns | 4.686 ns | neman_corr-5 | met |
 | skew, block and partition | 0.8 ns, 0.5 ns | 1.022 ns, 0.425 ns | neman_corr-5 | open, met |
 | regional gate spread | 150 ps | 0 ps (0.856 ns at all six) | neman_corr-5 | met |
