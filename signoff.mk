@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-four-state check-sample-latency check-scan-shift check-clock \
-	check-utilisation check-channel-widths check-idle-power check-flat-timing
+	check-scan-paths check-utilisation check-channel-widths check-idle-power check-flat-timing
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff signoff-channel signoff-top own-checks

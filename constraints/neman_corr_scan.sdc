@@ -26,16 +26,34 @@ for {set chain 0} {$chain < 23} {incr chain} {
     } else {
         set budget [expr {0.4 * $period($clock)}]
         set outside [at_mean_arrival $clock]
-        set_input_delay {*}$outside -max $budget $head
-        set_input_delay {*}$outside -min 0.0 $head
         set_output_delay {*}$outside -max $budget $tail
         set_output_delay {*}$outside -min 0.0 $tail
 
         # With scan_en low a tail only mirrors its last flop and nothing outside
         # samples it, so setup to the tails is not timed in functional mode. The
         # partitions' tails sit behind about 4 ns of tree and could not meet a
-        # one-cycle budget. Hold stays timed.
+        # one-cycle budget. Hold stays timed. make check-scan-paths shows on the
+        # routed netlists that each tail is driven by one scan flop alone.
         set_false_path -setup -to $tail
+
+        if {$mode_given} {
+            set_input_delay {*}$outside -max $budget $head
+            set_input_delay {*}$outside -min 0.0 $head
+            # With scan_en low a head reaches only the scan data input of its chain's
+            # first flop, which the scan mux does not select, so no functional path
+            # starts there and setup from the heads is not timed in functional mode.
+            # The head carries the padding that shift hold needs (about 4 ns, from the
+            # clock at the pin against the tree), which a one-cycle budget from the mean
+            # arrival cannot also hold. Hold stays timed. make check-scan-paths shows on
+            # the routed netlists that each head reaches scan data inputs alone and that
+            # every scan mux's enable comes from scan_en.
+            set_false_path -setup -from $head
+        } else {
+            # The flow runs without a mode. Its heads count from the clock at the pin,
+            # as in shift, so that hold repair pads them for the tester's data.
+            set_input_delay -clock $clock -max $budget $head
+            set_input_delay -clock $clock -min 0.0 $head
+        }
     }
 }
 
