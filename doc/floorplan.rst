@@ -208,6 +208,28 @@ The 3% static drop of the requirements is shared as 1.0% inside a partition and
 partition's share covers its grid from its TopMetal1 pins down to the rails, and
 the top's share covers the path from the sources across the block to those pins.
 
+Repair after routing
+--------------------
+
+The flow repairs slew, capacitance and timing at global route from its own
+estimates, and on long nets those read well short of the routed figures. The
+channel's dump-close nets, for example, were estimated under the slew limit and
+came out at 2.68 ns against 2.51 ns once routed. Each level therefore gets one
+more round on the routed database (``flow/common/eco.tcl``, make stage ``eco``).
+It extracts the layout, reads the extraction at each corner with the wire
+capacitance that sign-off uses (12% more at slow, 12% less at fast), and then
+repairs slew and capacitance, hold with 80 ps of margin and setup with 50 ps.
+At the top the clock leaves are balanced once more first, from the extracted
+arrivals (``flow/neman_corr/eco_clock.tcl``). Only new and resized cells move.
+The router cannot read back the jogs it left at pins off the track grid (at the
+SRAMs and the ports), so every signal wire is taken up and the nets are routed
+again from their guides, which the incremental global route renews for the nets
+that changed.
+
+With the same extraction the round reads what sign-off reads. On run
+corr_channel-7 its starting figures were setup +0.071 ns, hold +0.018 ns and
+four slew misses, exactly the sign-off figures of that run.
+
 Clocks
 ------
 
@@ -302,6 +324,14 @@ head in ``u_ch0`` is clocked about 2.8 ns later. Every head therefore needs abou
 corner, so four or five go in front of each head, about 100 over the 23 chains
 (DR-14). No other input needs them, because with ``scan_en`` at 1 no functional
 input reaches a flop in ``shift``.
+
+In ``func`` the chains do not shift, and a head reaches only the scan data input
+of its first flop, which the scan mux does not select while ``scan_en`` is low.
+Its padding could not also meet a one-cycle budget from the mean arrival, so
+setup from the heads is not timed in ``func``, nor setup to the tails, while
+hold stays timed. ``make check-scan-paths`` proves on both routed levels that
+every head reaches scan data inputs alone, that every tail is driven by one
+scan flop alone and that every scan enable comes from ``scan_en``.
 
 Sample latency
 --------------

@@ -86,3 +86,8 @@ reason = "read data is held in the core domain and taken by the host side only a
 scheme = "qualified"
 from = ["u_readout.u_fifo.storage", "u_l1_fifo.u_fifo.mem", "u_l5_fifo.u_fifo.mem"]
 reason = "FIFO words, read only at addresses the synchronised write pointer has passed"
+
+# The kit's extra rules ran for over two hours on the first routed top without
+# finishing. A release leaves them out above 10,000 cells, and so does this run.
+[decks]
+extra_rules = false

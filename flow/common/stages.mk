@@ -3,6 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
+include $(dir $(lastword $(MAKEFILE_LIST)))eco.mk
+
 .PHONY: FORCE
 FORCE:
 

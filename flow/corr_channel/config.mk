@@ -25,11 +25,12 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Floorplan
 # Outline on the site grid (0.48 x 3.78), with a core inset of one row and ten
-# sites, at the plan's aspect ratio. The routed channel of run corr_channel-6
-# holds 0.731 mm2 of cells beside 0.099 mm2 of SRAM, so 52% needs a core of
-# 1.597 mm2: 3,168 sites by 278 rows.
-export DIE_AREA = 0 0 1530.24 1058.40
-export CORE_AREA = 4.80 3.78 1525.44 1054.62
+# sites. The routed channel of run corr_channel-7 holds 0.742 mm2 of cells beside
+# 0.099 mm2 of SRAM, 52.65% of a 3,168-site core; 52% needs 1.615 mm2, so the core
+# grows by 34 sites in width to 3,202 sites by 278 rows. Width rather than height,
+# since the top's outline is set by the partition's height (doc/floorplan.rst).
+export DIE_AREA = 0 0 1546.56 1058.40
+export CORE_AREA = 4.80 3.78 1541.76 1054.62
 export PIN_EDGE = east
 export PIN_LAYER = Metal3
 export SRAM_ORIENT = R0

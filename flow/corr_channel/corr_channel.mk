@@ -27,6 +27,7 @@ CHANNEL_PLACE_IN := $(CHANNEL_SETTINGS) flow/common/scan.tcl flow/corr_channel/s
 CHANNEL_CTS_IN := $(CHANNEL_SETTINGS) flow/corr_channel/clock.tcl
 CHANNEL_GRT_IN := $(CHANNEL_SETTINGS) flow/common/route.tcl
 CHANNEL_ROUTE_IN := $(CHANNEL_SETTINGS)
+CHANNEL_ECO_IN := $(CHANNEL_SETTINGS) flow/common/eco.tcl flow/common/eco.mk flow/common/parasitics.tcl
 CHANNEL_FINAL_IN := $(CHANNEL_SETTINGS)
 
 $(eval $(call orfs_stage,corr_channel,synth,,$(CHANNEL_SYNTH_IN),do-yosys-canonicalize do-yosys do-1_synth))
@@ -35,9 +36,10 @@ $(eval $(call orfs_stage,corr_channel,place,floorplan,$(CHANNEL_PLACE_IN),do-pla
 $(eval $(call orfs_stage,corr_channel,cts,place,$(CHANNEL_CTS_IN),do-cts))
 $(eval $(call orfs_stage,corr_channel,grt,cts,$(CHANNEL_GRT_IN),do-5_1_grt))
 $(eval $(call orfs_stage,corr_channel,route,grt,$(CHANNEL_ROUTE_IN),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call orfs_stage,corr_channel,final,route,$(CHANNEL_FINAL_IN),do-finish do-gds))
+$(eval $(call orfs_stage,corr_channel,eco,route,$(CHANNEL_ECO_IN),run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_VARS)))
+$(eval $(call orfs_stage,corr_channel,final,eco,$(CHANNEL_FINAL_IN),do-finish do-gds))
 
-.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-check channel-check-bad channel-figures channel-views channel-image channel-clean
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-eco channel-final channel-check channel-check-bad channel-figures channel-views channel-image channel-clean
 
 channel-synth: build/corr_channel/stamps/synth.done
 channel-floorplan: build/corr_channel/stamps/floorplan.done
@@ -45,6 +47,7 @@ channel-place: build/corr_channel/stamps/place.done
 channel-cts: build/corr_channel/stamps/cts.done
 channel-grt: build/corr_channel/stamps/grt.done
 channel-route: build/corr_channel/stamps/route.done
+channel-eco: build/corr_channel/stamps/eco.done
 channel-final: build/corr_channel/stamps/final.done
 
 # Floorplan and scan targets, held against the placed database
@@ -79,14 +82,14 @@ channel-views: $(CHANNEL_VIEWS_DIR)/corr_channel.lef
 
 $(CHANNEL_VIEWS_DIR)/source.hash: FORCE build/corr_channel/stamps/$(VIEWS_STAGE).done
 	@mkdir -p $(@D)
-	@{ cat build/corr_channel/stamps/$(VIEWS_STAGE).hash; echo $(VIEWS_SOURCE); cat flow/corr_channel/views.tcl; } | sha256sum > $@.new
+	@{ cat build/corr_channel/stamps/$(VIEWS_STAGE).hash; echo $(VIEWS_SOURCE); cat flow/corr_channel/views.tcl flow/common/parasitics.tcl flow/common/eco.mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CHANNEL_VIEWS_DIR)/corr_channel.lef: $(CHANNEL_VIEWS_DIR)/source.hash
 	rm -f $@
 	for corner in fast typ slow; do \
 		$(ORFS_corr_channel) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/corr_channel/views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_SOURCE=$(VIEWS_SOURCE) \
+			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_SOURCE=$(VIEWS_SOURCE) $(ECO_VARS) \
 			VIEWS_DIR=$(CHANNEL_ROOT)/$(CHANNEL_VIEWS_DIR); \
 	done
 	test -s $(CHANNEL_VIEWS_DIR)/corr_channel_fast.lib -a -s $(CHANNEL_VIEWS_DIR)/corr_channel_typ.lib \

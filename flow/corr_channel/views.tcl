@@ -14,7 +14,8 @@ set ::views_without_drivers 1
 read_sdc $::env(CHANNEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
-    read_spef $::env(RESULTS_DIR)/$source.spef
+    source $::env(FLOW_COMMON)/parasitics.tcl
+    read_corner_spef $::env(RESULTS_DIR)/$source.spef
 } else {
     estimate_parasitics -placement
 }

@@ -8,6 +8,7 @@ namespace eval balance {
     variable block [ord::get_db_block]
     variable count 0
     variable delays {sg13g2_dlygate4sd3_1 0.59 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.09}
+    variable prefix clk_pad
 }
 
 # Delay cells after the net's driver, ending in a buffer that takes over the given loads
@@ -15,6 +16,7 @@ proc balance::pad {net loads need} {
     variable block
     variable count
     variable delays
+    variable prefix
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] x y
     set chain {}
@@ -29,8 +31,8 @@ proc balance::pad {net loads need} {
     set input $net
     foreach master $chain {
         incr count
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_pad_$count]
-        set output [odb::dbNet_create $block clk_pad_net_$count]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$count]
+        set output [odb::dbNet_create $block ${prefix}_net_$count]
         $output setSigType CLOCK
         foreach iterm [$inst getITerms] {
             switch [[$iterm getMTerm] getIoType] {
@@ -50,82 +52,92 @@ proc balance::pad {net loads need} {
     return [llength $chain]
 }
 
-set window 0.60
-set partition_master corr_channel
+# Leaves more than the window ahead of the latest are padded. Estimated from
+# placement after the tree; from the extraction on the routed database, where
+# one pass serves.
+proc balance::run {passes estimate} {
+    variable block
+    set window 0.60
+    set partition_master corr_channel
 
-# the partitions' own trees, from their slow views, with the constraints' late derate
-set view [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) */${partition_master}_slow.lib]
-set file [open $view]
-set text [read $file]
-close $file
-set inner {}
-foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\S\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-        error "balance: no ${kind}_clock_tree_path in $view"
+    # the partitions' own trees, from their slow views, with the constraints' late derate
+    set view [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) */${partition_master}_slow.lib]
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set inner {}
+    foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\S\s*values\("([0-9.]+)"\)} $kind]
+        if {![regexp $pattern $text -> value]} {
+            error "balance: no ${kind}_clock_tree_path in $view"
+        }
+        lappend inner [expr {1.05 * $value}]
     }
-    lappend inner [expr {1.05 * $value}]
+    lassign $inner inner_min inner_max
+
+    set_propagated_clock [get_clocks core_clk]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+
+        # Leaf nets: each sink's net, with its sinks and their earliest and latest arrival.
+        # Where a net also feeds a gate or a buffer, only its sinks move to the padded net.
+        set nets [dict create]
+        set sinks [all_registers -clock_pins -clock core_clk]
+        foreach cell [get_cells -quiet -filter "is_memory==1"] {
+            lappend sinks {*}[get_pins -of_objects $cell -filter "is_register_clock==1"]
+        }
+        foreach pin $sinks {
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            set arrival [get_property $pin arrival_max_rise]
+            if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+                set first [expr {$arrival + $inner_min}]
+                set last [expr {$arrival + $inner_max}]
+            } else {
+                set first $arrival
+                set last $arrival
+            }
+            set loads [list $iterm]
+            if {[dict exists $nets $net]} {
+                lassign [dict get $nets $net] low high others
+                set first [expr {min($first, $low)}]
+                set last [expr {max($last, $high)}]
+                lappend loads {*}$others
+            }
+            dict set nets $net [list $first $last $loads]
+        }
+        set latest 0.0
+        set earliest 1e9
+        dict for {net range} $nets {
+            set latest [expr {max($latest, [lindex $range 1])}]
+            set earliest [expr {min($earliest, [lindex $range 0])}]
+        }
+        set floor [expr {$latest - $window}]
+        utl::info FLW 996 [format "pass %d: leaves %.3f to %.3f ns, floor %.3f ns" $pass $earliest $latest $floor]
+
+        set padded 0
+        set cells 0
+        dict for {net range} $nets {
+            lassign $range first last loads
+            if {$first >= $floor} {
+                continue
+            }
+            set need [expr {min($floor + 0.10 - $first, $latest - $last)}]
+            if {$need < 0.10} {
+                continue
+            }
+            incr cells [balance::pad $net $loads $need]
+            incr padded
+        }
+        utl::info FLW 997 "pass $pass: $padded leaf nets padded with $cells cells"
+        if {$padded == 0} {
+            break
+        }
+    }
+    if {$estimate} {
+        unset_propagated_clock [get_clocks core_clk]
+        detailed_placement
+    }
 }
-lassign $inner inner_min inner_max
-
-set_propagated_clock [get_clocks core_clk]
-for {set pass 1} {$pass <= 3} {incr pass} {
-    estimate_parasitics -placement
-
-    # Leaf nets: each sink's net, with its sinks and their earliest and latest arrival.
-    # Where a net also feeds a gate or a buffer, only its sinks move to the padded net.
-    set nets [dict create]
-    set sinks [all_registers -clock_pins -clock core_clk]
-    foreach cell [get_cells -quiet -filter "is_memory==1"] {
-        lappend sinks {*}[get_pins -of_objects $cell -filter "is_register_clock==1"]
-    }
-    foreach pin $sinks {
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        set arrival [get_property $pin arrival_max_rise]
-        if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
-            set first [expr {$arrival + $inner_min}]
-            set last [expr {$arrival + $inner_max}]
-        } else {
-            set first $arrival
-            set last $arrival
-        }
-        set loads [list $iterm]
-        if {[dict exists $nets $net]} {
-            lassign [dict get $nets $net] low high others
-            set first [expr {min($first, $low)}]
-            set last [expr {max($last, $high)}]
-            lappend loads {*}$others
-        }
-        dict set nets $net [list $first $last $loads]
-    }
-    set latest 0.0
-    set earliest 1e9
-    dict for {net range} $nets {
-        set latest [expr {max($latest, [lindex $range 1])}]
-        set earliest [expr {min($earliest, [lindex $range 0])}]
-    }
-    set floor [expr {$latest - $window}]
-    utl::info FLW 996 [format "pass %d: leaves %.3f to %.3f ns, floor %.3f ns" $pass $earliest $latest $floor]
-
-    set padded 0
-    set cells 0
-    dict for {net range} $nets {
-        lassign $range first last loads
-        if {$first >= $floor} {
-            continue
-        }
-        set need [expr {min($floor + 0.10 - $first, $latest - $last)}]
-        if {$need < 0.10} {
-            continue
-        }
-        incr cells [balance::pad $net $loads $need]
-        incr padded
-    }
-    utl::info FLW 997 "pass $pass: $padded leaf nets padded with $cells cells"
-    if {$padded == 0} {
-        break
-    }
-}
-unset_propagated_clock [get_clocks core_clk]
-detailed_placement

@@ -5,7 +5,7 @@ TOP_FLOW := $(NEMAN_ROOT)/flow/neman_corr
 
 export DESIGN_NAME = neman_corr
 export DESIGN_NICKNAME = neman_corr
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # Sources
 # corr_channel is left out: its cell comes from the abstract's Liberty, read as a black box.
@@ -61,3 +61,6 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 # Routing: signals up to TopMetal1, grid on TopMetal1 and TopMetal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
+
+# Repair on the routed database, with the clock leaves balanced again first
+export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/eco_clock.tcl

@@ -1,0 +1,112 @@
+# Repair on the routed database, from extracted parasitics
+# The flow repairs at global route from its estimates, which read some long nets
+# well short of their routed slew and load, and the hold it sees on port paths
+# some 50 ps better than sign-off. One round here repairs from the extraction
+# and moves only new and resized cells.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc eco_figures {label} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    utl::info FLW 960 [format "eco %s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" \
+        $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+
+# extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+source $::env(FLOW_COMMON)/parasitics.tcl
+read_corner_spef $::env(RESULTS_DIR)/5_4_eco.spef
+eco_figures before
+
+# cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+
+# Level hook, for edits that need the extracted clock arrivals
+if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+    source $::env(ECO_PRE_REPAIR_TCL)
+}
+
+# repair
+# Buffer removal and cloning stay off, so the round adds and resizes only.
+repair_design_helper
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
+    -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
+    -match_cell_footprint -verbose
+eco_figures repaired
+
+# Legalise new and resized cells only
+set moved {}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    } else {
+        lappend moved $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Every signal wire goes and the router takes the nets again from their guides,
+# which the incremental global route renews for the touched nets. The router
+# cannot read back the jogs it left at pins off the track grid (the SRAMs' and
+# the ports', DRT-1010), so a partial reroute stopped on untouched nets.
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+utl::info FLW 961 "eco: [llength $moved] cells new, resized or moved, $destroyed nets to route again"
+
+global_route -end_incremental
+
+# detailed routing, as the flow's route step runs it
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args -verbose 1
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco: design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -98,12 +98,20 @@ the synthesised top.
 
 | target | what it does |
 |---|---|
-| `make channel-final` | the channel from RTL to GDS (`channel-place`, `channel-cts`, `channel-grt`, `channel-route` stop earlier) |
+| `make channel-final` | the channel from RTL to GDS (`channel-place`, `channel-cts`, `channel-grt`, `channel-route`, `channel-eco` stop earlier) |
 | `make channel-views` | the partition's abstract, Liberty views (one session a corner) and GDS for the top |
-| `make top-final` | the top from RTL and the channel's views to GDS |
+| `make top-final` | the top from RTL and the channel's views to GDS (`top-route`, `top-eco` and the like stop earlier) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then every own check and its bad-input run |
-| `make check-NAME` | one own check: `four-state`, `sample-latency`, `scan-shift`, `clock`, `utilisation`, `channel-widths`, `partition-placement`, `idle-power`, `flat-timing` |
+| `make check-NAME` | one own check: `four-state`, `sample-latency`, `scan-shift`, `scan-paths`, `clock`, `utilisation`, `channel-widths`, `partition-placement`, `idle-power`, `flat-timing` |
 | `make ci` | the checks above |
 
 Stages redo when the content of their inputs changes. `build/` holds every
-result and is not committed.
+result and is not committed. The `eco` stage of each level repairs the routed
+database from its extraction and routes it again (`flow/common/eco.tcl`).
+
+## RTL freeze
+
+The RTL is frozen at commit `c7a9a98`, the last change to `rtl/`. Every run
+since then (corr_channel-7 and -8, neman_corr-5 and -6) is built from it. From
+here on an RTL change needs a reason from a report, a review or a failing test,
+and the commit that makes it names that reason.
