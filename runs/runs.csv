@@ -20,3 +20,5 @@ corr_channel-6,final,0.360,0.000,-0.017,0,0,731318,42407
 corr_channel-7,signoff,0.071,0.000,0.018,0,0,742389,42839
 neman_corr-5,final,0.394,0.000,-0.050,0,0,786176,38866
 neman_corr-5,signoff,-2.058,,-0.099,0,,786176,38866
+corr_channel-8,route,-0.021,,0.019,0,0,,
+corr_channel-8,signoff,0.038,0.000,0.060,0,0,735678,42587

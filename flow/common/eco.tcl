@@ -44,6 +44,45 @@ if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
 # repair
 # Buffer removal and cloning stay off, so the round adds and resizes only.
 repair_design_helper
+
+# Drivers still over a limit
+# The resizer judges its own buffers from wire load models once it has touched a
+# net, and left long nets at the map SRAMs over the extracted slew and load (a
+# single-strength gate before 520 um of wire, DOUT pins at twice their limit).
+# Each net still over a limit gets a strong buffer at its driver, which then takes
+# the whole net.
+set report $::env(REPORTS_DIR)/5_4_eco_drivers.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set file [open $report]
+set lines [split [read $file] "\n"]
+close $file
+set over [dict create]
+foreach line $lines {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+        error "eco: unread line in $report: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: $name in $report is no pin"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set over [$net getName] $net
+}
+set buffered 0
+dict for {name net} $over {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        utl::warn FLW 963 "eco: $name is over a limit and has no cell driver or is a clock"
+        continue
+    }
+    set box [$driver getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    incr buffered
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location -buffer_name eco_drive_$buffered
+}
+utl::info FLW 964 "eco: [dict size $over] nets over a limit after repair, $buffered buffered at the driver"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
     -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \

@@ -21,7 +21,8 @@ TOP_SYNTH_IN := $(TOP_SETTINGS) $(TOP_VIEWS) $(sort $(wildcard rtl/top/*.sv)) \
 	rtl/lib/neman_pkg.sv rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv rtl/lib/clk_gate.sv \
 	rtl/lib/sram_512x32.sv rtl/lib/async_fifo.sv \
 	constraints/neman_corr.sdc constraints/neman_corr_scan.sdc $(wildcard flow/yosys/*.tcl)
-TOP_FLOORPLAN_IN := $(TOP_SETTINGS) $(wildcard flow/common/*.tcl) \
+TOP_FLOORPLAN_IN := $(TOP_SETTINGS) \
+	$(addprefix flow/common/,make_tracks.tcl fastroute.tcl tapcell.tcl top_floorplan.tcl scan.tcl pins.tcl checks.tcl power.tcl macros.tcl) \
 	flow/neman_corr/outline.tcl flow/neman_corr/floorplan.tcl flow/neman_corr/pins.tcl \
 	flow/neman_corr/macros.tcl flow/neman_corr/pdn.tcl flow/neman_corr/grid.tcl
 TOP_PLACE_IN := $(TOP_SETTINGS) flow/common/scan.tcl flow/common/resize.tcl flow/neman_corr/stitch.tcl flow/neman_corr/place.tcl
