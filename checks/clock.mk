@@ -3,9 +3,10 @@
 
 CHECKS_WORK ?= build/checks
 CLOCK_ODB ?= build/neman_corr/results/ihp-sg13g2/neman_corr/base/6_final.odb
-CLOCK_SPEF ?= build/neman_corr/results/ihp-sg13g2/neman_corr/base/6_final.spef
+# Sign-off's slow-corner extraction, which scales the wire capacitance
+CLOCK_SPEF ?= build/signoff/neman_corr/parasitics/slow_1p08V_125C.spef
 CLOCK_CHANNEL_ODB ?= build/corr_channel/results/ihp-sg13g2/corr_channel/base/6_final.odb
-CLOCK_CHANNEL_SPEF ?= build/corr_channel/results/ihp-sg13g2/corr_channel/base/6_final.spef
+CLOCK_CHANNEL_SPEF ?= build/signoff/corr_channel/parasitics/slow_1p08V_125C.spef
 CLOCK_WORK := $(CHECKS_WORK)/clock
 CLOCK_RUN = timeout 900 openroad -no_init -no_splash -exit -threads 3 checks/clock_report.tcl
 

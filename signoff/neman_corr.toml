@@ -87,6 +87,15 @@ scheme = "qualified"
 from = ["u_readout.u_fifo.storage", "u_l1_fifo.u_fifo.mem", "u_l5_fifo.u_fifo.mem"]
 reason = "FIFO words, read only at addresses the synchronised write pointer has passed"
 
+# The partitions' chain heads in functional mode, where setup from them is not
+# timed (constraints/neman_corr_scan.sdc) and so the check takes them as asynchronous
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_ch*.scan_in"]
+modes = ["func"]
+reason = "scan data only shifts with scan_en high; in functional mode scan_en holds every scan mux on its functional input, so the chain heads are never sampled (make check-scan-paths)"
+
 # The kit's extra rules ran for over two hours on the first routed top without
 # finishing. A release leaves them out above 10,000 cells, and so does this run.
 [decks]

@@ -11,3 +11,7 @@ ECO_HOLD_MARGIN := 0.08
 ECO_SETUP_MARGIN := 0.05
 
 ECO_VARS = SPEF_CAP_SCALE="$(SPEF_CAP_SCALE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+
+# The top's round also sizes up the reset release and buffers drivers from 90% of
+# their limits (flow/common/eco.tcl)
+TOP_ECO_VARS = ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9

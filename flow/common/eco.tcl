@@ -51,6 +51,13 @@ repair_design_helper
 # single-strength gate before 520 um of wire, DOUT pins at twice their limit).
 # Each net still over a limit gets a strong buffer at its driver, which then takes
 # the whole net.
+# At the top the limits here are 90% of the library's (ECO_LIMIT_SCALE), since
+# sign-off's extraction of the new wires is not known yet: two capture flops came
+# out at 306 fF against 300.
+if {[env_var_exists_and_non_empty ECO_LIMIT_SCALE]} {
+    set_max_transition [expr {$::env(ECO_LIMIT_SCALE) * 2.5074}] [current_design]
+    set_max_capacitance [expr {$::env(ECO_LIMIT_SCALE) * 0.300}] [current_design]
+}
 set report $::env(REPORTS_DIR)/5_4_eco_drivers.rpt
 report_check_types -max_slew -max_capacitance -violators > $report
 set file [open $report]
@@ -87,6 +94,30 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -s
     -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
     -match_cell_footprint -verbose
+
+# Reset release
+# repair_timing leaves recovery checks alone, and the top's core reset release
+# crosses the die through single-strength fanout buffers (-0.185 ns at the map
+# flops on neman_corr-6). At the top every such buffer on a release path with
+# less than ECO_RECOVERY_SLACK (0.5 ns) becomes a sg13g2_buf_8. The round's view
+# of the clock nets it has just made carries no wire, so it reads those paths up
+# to 0.3 ns better than routed.
+if {[env_var_exists_and_non_empty ECO_RECOVERY_SLACK]} {
+    set weak [dict create]
+    foreach path_end [find_timing_paths -path_group asynchronous -sort_by_slack -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max $::env(ECO_RECOVERY_SLACK)] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL" && [[$inst cell] name] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+                dict set weak [get_full_name $inst] $inst
+            }
+        }
+    }
+    dict for {name inst} $weak {
+        replace_cell $name sg13g2_buf_8
+    }
+    utl::info FLW 965 "eco: [dict size $weak] buffers on reset release paths sized up"
+}
 eco_figures repaired
 
 # Legalise new and resized cells only
@@ -134,7 +165,7 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args -verbose 1
-if {[check_antennas]} {
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args -verbose 1
 }

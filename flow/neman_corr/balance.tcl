@@ -9,6 +9,7 @@ namespace eval balance {
     variable count 0
     variable delays {sg13g2_dlygate4sd3_1 0.59 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.09}
     variable prefix clk_pad
+    variable memories 1
 }
 
 # Delay cells after the net's driver, ending in a buffer that takes over the given loads
@@ -91,8 +92,12 @@ proc balance::run {passes estimate} {
         foreach pin $sinks {
             set iterm [sta::sta_to_db_pin $pin]
             set net [$iterm getNet]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {!$balance::memories && [[$iterm getInst] isBlock] && $master ne $partition_master} {
+                continue
+            }
             set arrival [get_property $pin arrival_max_rise]
-            if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+            if {$master eq $partition_master} {
                 set first [expr {$arrival + $inner_min}]
                 set last [expr {$arrival + $inner_max}]
             } else {
