@@ -74,3 +74,75 @@ setup, func slow (ns)          +0.071               +0.038
 hold, fast (ns)                +0.018               +0.060
 slew misses                    4                    0
 =============================  ===================  ===================
+
+Top, first round (neman_corr-6)
+-------------------------------
+
+The top was rebuilt against the corr_channel-8 views, with the l1, l5 and host
+clocks handed to the tree builder and the chain heads untimed for setup in
+``func``. The clock stage placed the trunk as before (gates at 0.97 ns). The
+repair round padded 765 leaf nets from the extracted arrivals::
+
+    [INFO FLW-0960] eco before: setup 0.251 ns, hold -0.206 ns, slew 11, capacitance 11
+    [INFO FLW-0996] pass 1: leaves 3.676 to 4.558 ns, floor 3.958 ns
+    [INFO FLW-0997] pass 1: 765 leaf nets padded with 1205 cells
+
+Sign-off passed 26 checks, DRC (main rules), LVS, clocks, levels and IR among
+them, and failed four:
+
+* crossings: the 16 chain heads into the partitions count as asynchronous once
+  setup from them is cut. They are now listed as a static crossing with their
+  reason, which ``make check-scan-paths`` backs.
+* antenna: two nets over the ratio (442 and 229 against 200). The round ran one
+  antenna repair and left two violations that the flow's own check also
+  reported. It now runs up to three, as the flow's route step does.
+* slack: recovery -0.185 ns on eight map flops, and setup -0.123 ns on one map
+  read. The release path ran through a sg13g2_buf_1 that the round's design
+  repair had added under wire load models (1.35 ns). The read lost time because
+  the balance padded the SRAM's clock to the window floor, and a buffer at the
+  DOUT pin added 0.12 ns.
+* electrical: clock roots under the hub with 16 children against the fanout
+  limit of 8, and two capture flops at 306 fF against 300.
+
+Own checks on this run: block skew 0.708 ns (limit 0.8), insertion 4.639 ns,
+partition skew 0.413 ns and gate spread 1 ps all pass. Flat timing passed five
+of six sessions and failed ``func`` slow on the same recovery path (-0.185 ns).
+
+The second round leaves the design repair out at the top, splits clock nets over
+the fanout limit by place, keeps the SRAM clocks early, sizes up weak buffers on
+release paths within 0.5 ns and buffers single-strength drivers from 90% of
+their limits.
+
+Top, second round (neman_corr-7)
+--------------------------------
+
+The round buffered 40 drivers, split 22 clock nets for fanout and padded 684
+leaf nets; two antenna rounds left no violation. Sign-off passed 28 checks
+(crossings, antenna, DRC main rules, LVS, clocks, levels and IR among them) and
+failed two by small margins::
+
+    hold/func/fast_1p32V_m40C | -0.01235 ns, u_map/write_overrun$_DFF_PN0_/Q to u_map/done_overrun$_DFFE_PN0P_/D; 1 of 13717 endpoints miss
+    slew/func/slow_1p08V_125C | 2 pins over; worst u_gates/_701_/B 2.637 ns (at most 2.507)
+    capacitance/func/slow_1p08V_125C | 1 pins over; worst u_map/g_mem[2].u_map/u_macro/A_DOUT[15] 65.14 fF (at most 64)
+
+The slew net has no cell driver that the round could buffer. Setup is now
++0.390 ns and the recovery miss is gone. Block skew came out at 0.816 ns against
+0.8 (0.708 ns on neman_corr-6), since the fanout split added a stage to 22 roots
+after their arrivals had been read. Flat timing passes four of six sessions and
+shows the same -0.012 ns hold at the fast corner in both modes.
+
+=============================  ===============  ===============
+figure                         neman_corr-6     neman_corr-7
+=============================  ===============  ===============
+placed cells                   39,244           39,146
+setup, worst (ns)              -0.185           +0.390
+hold, worst (ns)               +0.033           -0.012
+electrical misses              24 pins          3 pins
+block skew (ns)                0.708            0.816
+checks passed                  26               28
+=============================  ===============  ===============
+
+Not run on neman_corr-7: the idle power, four-state and sample latency checks
+(the last two are RTL checks, unchanged since the freeze, and run in CI), the
+top scan shift simulation (it passed on neman_corr-6) and the kit's extra DRC
+rules at the top.

@@ -22,3 +22,5 @@ neman_corr-5,final,0.394,0.000,-0.050,0,0,786176,38866
 neman_corr-5,signoff,-2.058,,-0.099,0,,786176,38866
 corr_channel-8,route,-0.021,,0.019,0,0,,
 corr_channel-8,signoff,0.038,0.000,0.060,0,0,735678,42587
+neman_corr-6,signoff,-0.185,-1.336,0.033,0,0,796690,39244
+neman_corr-7,signoff,0.390,0.000,-0.012,0,0,795500,39146

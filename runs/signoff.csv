@@ -12,16 +12,16 @@ corr_channel,synth_cells,37297
 corr_channel,timed_endpoints,35521
 corr_channel,wire_length_um,2.10581e+06
 neman_corr,bench_sample_rate_msps,57.288
-neman_corr,cell_area_um2,786176
+neman_corr,cell_area_um2,795500
 neman_corr,core_area_um2,1.29086e+07
 neman_corr,die_area_um2,1.2922e+07
-neman_corr,excepted_endpoints,14027
-neman_corr,exceptions,19
-neman_corr,hold_slack_ns,-0.09948
+neman_corr,excepted_endpoints,14056
+neman_corr,exceptions,20
+neman_corr,hold_slack_ns,-0.01235
 neman_corr,max_delays_ns,8
 neman_corr,period_ns,8.695
-neman_corr,power_mw,107.55
-neman_corr,setup_slack_ns,-2.05792
+neman_corr,power_mw,109.571
+neman_corr,setup_slack_ns,0.389721
 neman_corr,synth_cells,27473
-neman_corr,timed_endpoints,40315
-neman_corr,wire_length_um,3.27419e+06
+neman_corr,timed_endpoints,40295
+neman_corr,wire_length_um,3.24576e+06

@@ -12,6 +12,6 @@ ECO_SETUP_MARGIN := 0.05
 
 ECO_VARS = SPEF_CAP_SCALE="$(SPEF_CAP_SCALE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
-# The top's round also sizes up the reset release and buffers drivers from 90% of
-# their limits (flow/common/eco.tcl)
-TOP_ECO_VARS = ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9
+# The top's round leaves out the resizer's design repair, sizes up the reset
+# release and buffers weak drivers from 90% of their limits (flow/common/eco.tcl)
+TOP_ECO_VARS = ECO_SKIP_REPAIR_DESIGN=1 ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9

@@ -42,40 +42,56 @@ if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
 }
 
 # repair
-# Buffer removal and cloning stay off, so the round adds and resizes only.
-repair_design_helper
+# Buffer removal and cloning stay off, so the round adds and resizes only. The
+# top skips the resizer's design repair (ECO_SKIP_REPAIR_DESIGN): judging its new
+# nets from wire load models, it put single-strength buffers on long branches of
+# the core reset and lost 1.2 ns of recovery on neman_corr-6.
+if {![env_var_equals ECO_SKIP_REPAIR_DESIGN 1]} {
+    repair_design_helper
+}
 
 # Drivers still over a limit
 # The resizer judges its own buffers from wire load models once it has touched a
 # net, and left long nets at the map SRAMs over the extracted slew and load (a
 # single-strength gate before 520 um of wire, DOUT pins at twice their limit).
-# Each net still over a limit gets a strong buffer at its driver, which then takes
-# the whole net.
-# At the top the limits here are 90% of the library's (ECO_LIMIT_SCALE), since
-# sign-off's extraction of the new wires is not known yet: two capture flops came
-# out at 306 fF against 300.
+# Each net over a limit gets a strong buffer at its driver, which then takes the
+# whole net.
+proc eco_over_limit {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set over [dict create]
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            error "eco: unread line in $report: $line"
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco: $name in $report is no pin"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict set over [$net getName] $net
+    }
+    return $over
+}
+set over [eco_over_limit $::env(REPORTS_DIR)/5_4_eco_drivers.rpt]
+
+# At the top, single-strength drivers are also taken from 90% of the limits
+# (ECO_LIMIT_SCALE), since sign-off's extraction of the new wires is not known
+# yet: two capture flops came out at 306 fF against 300.
 if {[env_var_exists_and_non_empty ECO_LIMIT_SCALE]} {
     set_max_transition [expr {$::env(ECO_LIMIT_SCALE) * 2.5074}] [current_design]
     set_max_capacitance [expr {$::env(ECO_LIMIT_SCALE) * 0.300}] [current_design]
-}
-set report $::env(REPORTS_DIR)/5_4_eco_drivers.rpt
-report_check_types -max_slew -max_capacitance -violators > $report
-set file [open $report]
-set lines [split [read $file] "\n"]
-close $file
-set over [dict create]
-foreach line $lines {
-    if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
-        error "eco: unread line in $report: $line"
+    dict for {name net} [eco_over_limit $::env(REPORTS_DIR)/5_4_eco_drivers_scaled.rpt] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match *_1 [[[$driver getInst] getMaster] getName]]} {
+            dict set over $name $net
+        }
     }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "eco: $name in $report is no pin"
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict set over [$net getName] $net
 }
+
 set buffered 0
 dict for {name net} $over {
     set driver [$net getFirstOutput]

@@ -12,44 +12,44 @@ the flat top `neman_corr`.
 
 ![neman_corr routed](runs/neman_corr_routed.png)
 
-The picture is the routed top (run `neman_corr-5`): the L-shaped outline with
+The picture is the routed top (run `neman_corr-7`): the L-shaped outline with
 the front end's notch in the northeast, the four partitions in the two arms and
 the map SRAMs in facing rows in the southwest, with the top logic between them
 and up the bend column.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-with `LAGS` = 24 and have been through the sign-off command. The channel passes
-27 of 28 checks, DRC and LVS among them, and misses the slew limit on four
-pins. The top passes LVS, crossings, gate-level simulation and 21 other checks
-and fails electrical, slack and clocks; its DRC was not run to the end in
-this pass (one deck ran for over two hours on the first routed top). The
-figures below come from runs `corr_channel-7` and `neman_corr-5`, built from
-commit `31d4cb0`, with the constraints and sign-off configuration of commit
-`2d3fc91` (`runs/runs.csv`, `runs/signoff.csv`).
+The partition is **signed off**: `signoff run signoff/corr_channel.toml` on
+run `corr_channel-8` ends in SIGNOFF PASS (28 checks, DRC with the kit's extra
+rules and LVS among them). The top is **not signed off**. On run `neman_corr-7`
+it passes 28 checks, DRC (main rules), LVS, crossings, clocks and levels among
+them, and fails slack by one hold endpoint (-0.012 ns) and electrical on three
+pins. Figures come from those runs, built from commit `a1f0934` with the
+flow's repair round as changed in the commit that records them
+(`runs/runs.csv`, `runs/signoff.csv`, `runs/eco_closure.rst`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clock, channel | 115 MHz (8.695 ns) | sign-off setup +0.071 ns, hold +0.018 ns, both modes and all corners | corr_channel-7 | met |
-| clock, top | 8.695 ns | flow +0.394 ns; sign-off setup -2.058 ns on scan heads, hold -0.022 ns (func) and -0.099 ns (shift) | neman_corr-5 | open |
+| clock, channel | 115 MHz (8.695 ns) | setup +0.038 ns, hold +0.060 ns, both modes and all corners | corr_channel-8 | met |
+| clock, top | 8.695 ns | setup +0.390 ns; hold -0.012 ns at one endpoint (fast, both modes) | neman_corr-7 | open |
+| electrical, top | Liberty limits | 2 slew pins (2.637 ns), 1 SRAM pin at 65.1 fF | neman_corr-7 | open |
 | timing at placement | within 5% (-0.43 ns) | channel +0.086 ns, top -0.054 ns | corr_channel-4, neman_corr-3 | met |
-| placed cells | about 83,500 | 4 x 42,839 + 38,866 = 210,222 at the minimum `LAGS` of 24 | corr_channel-7, neman_corr-5 | missed |
-| partition utilisation | 52% | 52.65% | corr_channel-7 | near |
-| partition outline | about 1.25 x 0.86 mm | 1.530 x 1.058 mm | corr_channel-7 | grown |
-| outline side S | about 2.92 mm | 3.595 mm | neman_corr-5 | grown |
-| channels between partitions | at most 40 um | 37.8 um | neman_corr-5 | met |
-| flat timing | no negative slack, every corner and mode | setup -2.370 ns (func, slow, chain heads), hold -0.155 ns (shift, fast); typical not run | neman_corr-5 | open |
-| insertion | at most 5.1 ns | 4.686 ns | neman_corr-5 | met |
-| skew, block and partition | 0.8 ns, 0.5 ns | 1.022 ns, 0.425 ns | neman_corr-5 | open, met |
-| regional gate spread | 150 ps | 0 ps (0.856 ns at all six) | neman_corr-5 | met |
-| idle power | at most 18% of the workload's | 12.1 of 145.0 mW, 8.3% | neman_corr-5 | met |
+| placed cells | about 83,500 | 4 x 42,587 + 39,146 = 209,494 at the minimum `LAGS` of 24 | corr_channel-8, neman_corr-7 | missed |
+| partition utilisation | 52% | 51.68% | corr_channel-8 | met |
+| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm | corr_channel-8 | grown |
+| outline side S | about 2.92 mm | 3.595 mm | neman_corr-7 | grown |
+| channels between partitions | at most 40 um | 37.8 um | neman_corr-7 | met |
+| flat timing | no negative slack, every corner and mode | 4 of 6 sessions pass; hold -0.012 ns at fast in func and shift | neman_corr-7 | open |
+| insertion | at most 5.1 ns | 4.643 ns | neman_corr-7 | met |
+| skew, block and partition | 0.8 ns, 0.5 ns | 0.816 ns (0.708 on neman_corr-6), 0.413 ns | neman_corr-7 | open, met |
+| regional gate spread | 150 ps | 1 ps | neman_corr-7 | met |
+| idle power | at most 18% of the workload's | 8.3% | neman_corr-5 (not rerun) | met |
 | sample latency | equal, at most 6 cycles | 4 cycles in every channel and band | RTL | met |
-| IR drop | 1.0% partition, 2.0% top | 0.106% partition | corr_channel-7 | met |
-| DRC, LVS | kit decks, no waiver | channel clean; top LVS clean, DRC not finished | both | open |
+| IR drop | 1.0% partition, 2.0% top | 0.101% partition, 0.154% top | both | met |
+| DRC, LVS | kit decks, no waiver | clean at both levels; top without the extra rules | both | met |
 | sample rate, workload | at least 57.25 MS/s | 57.288 MS/s | `neman_corr_tb +test=workload` | met |
 | benches, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass at both levels: top 98.3% lines, 27 of 30 | signoff | met |
-| scan chains | 4 per partition, 4 + 3 at the top | 1,250 x 16, 1,517 x 4, 120, 120, 180; shift simulation passes | own check | met |
+| scan chains | 4 per partition, 4 + 3 at the top | 23 chains; shift simulation passes (neman_corr-6), path proof passes | own checks | met |
 
 The placed-cell target cannot be reached with this datapath. Each channel
 holds 96 accumulators of 24 bits, and without a full-adder cell in the library
@@ -57,12 +57,10 @@ each one maps to about 150 cells plus its flops, so the lag banks alone are
 about 17,000 cells at `LAGS` = 24. `LAGS` is therefore at its lowest accepted
 value, which is the value nearest the target.
 
-What is open stands in `signoff/pending`, one row each with its figure. The
-main items are the top's sample and host clocks, which the clock stage left
-without a tree (`flow/neman_corr/trunk.tcl` now hands them to the tree builder,
-a change that has not been run yet), the chain heads' setup in functional mode,
-the block skew after routing, the slew misses at both levels and the top's
-DRC. The RTL is not frozen yet.
+What is open stands in `signoff/pending`, one row each with its figure: the
+top's one hold endpoint and three electrical pins, the block skew of 0.816 ns,
+flat timing's matching hold miss and the placed-cell count. The top's DRC ran
+the kit's main rules only, as a release does above 10,000 cells.
 
 ## Layout of the repository
 
@@ -112,6 +110,6 @@ database from its extraction and routes it again (`flow/common/eco.tcl`).
 ## RTL freeze
 
 The RTL is frozen at commit `c7a9a98`, the last change to `rtl/`. Every run
-since then (corr_channel-7 and -8, neman_corr-5 and -6) is built from it. From
+since then (corr_channel-7 and -8, neman_corr-5 to -7) is built from it. From
 here on an RTL change needs a reason from a report, a review or a failing test,
 and the commit that makes it names that reason.
