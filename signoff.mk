@@ -6,7 +6,8 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-four-state check-sample-latency check-scan-shift check-clock \
-	check-scan-paths check-utilisation check-channel-widths check-idle-power check-flat-timing
+	check-scan-paths check-utilisation check-channel-widths check-partition-placement \
+	check-partition-boundary check-idle-power check-flat-timing
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff signoff-channel signoff-top own-checks
@@ -26,10 +27,16 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
+# The partition is routed first; its sign-off then runs beside the top's flow,
+# which reads only its views. Each step is named when it fails.
 signoff:
 	@failed=""; \
-	for step in signoff-channel signoff-top own-checks; do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory channel-final channel-views || failed="$$failed channel-flow"; \
+	mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory signoff-channel > build/signoff/corr_channel.log 2>&1 & channel=$$!; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	wait $$channel || failed="$$failed signoff-channel"; \
+	cat build/signoff/corr_channel.log; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and own check passed"

@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.200]
+
+# Outline at RTL freeze: 1546.56 x 1058.40 um, the core that holds the routed partition at 52% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 1637000

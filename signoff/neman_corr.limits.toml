@@ -106,3 +106,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 57.25
+
+# Outline at RTL freeze: the bounding box of side 3594.72 um, set by two partitions stacked with a 40 um channel below the notch
+[[goal]]
+figure = "die_area_um2"
+max = 12923000

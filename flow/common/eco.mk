@@ -8,10 +8,18 @@ SPEF_CAP_SCALE := slow 1.12 typ 1 fast 0.88
 # Sign-off's extraction of the new wires is not known until it runs, so the
 # round keeps some margin of its own.
 ECO_HOLD_MARGIN := 0.08
+TOP_ECO_HOLD_MARGIN := 0.12
 ECO_SETUP_MARGIN := 0.05
 
-ECO_VARS = SPEF_CAP_SCALE="$(SPEF_CAP_SCALE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+ECO_VARS_BASE = SPEF_CAP_SCALE="$(SPEF_CAP_SCALE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 # The top's round leaves out the resizer's design repair, sizes up the reset
-# release and buffers weak drivers from 90% of their limits (flow/common/eco.tcl)
-TOP_ECO_VARS = ECO_SKIP_REPAIR_DESIGN=1 ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9
+# release, buffers weak drivers from 90% of their limits, map SRAM outputs from
+# 90% of their 64 fF, and top nets that reach a partition input with more than
+# 0.85 ns of transition, against the 0.96 ns the partition is signed off with
+# (flow/common/eco.tcl). Its hold margin is larger: neman_corr-7 came out at
+# -0.012 ns after a round at 0.08 ns, where the clock nets the round had just
+# padded carried no extraction.
+TOP_ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SKIP_REPAIR_DESIGN=1 \
+	ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9 ECO_MACRO_CAP=0.0576 ECO_PARTITION_SLEW=0.85

@@ -71,7 +71,16 @@ proc eco_over_limit {report} {
         if {$pin eq "NULL" || $pin eq ""} {
             error "eco: $name in $report is no pin"
         }
-        set net [[sta::sta_to_db_pin $pin] getNet]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+        } else {
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "eco: $name in $report is neither an instance pin nor a port"
+            }
+            set net [$bterm getNet]
+        }
         dict set over [$net getName] $net
     }
     return $over
@@ -90,6 +99,54 @@ if {[env_var_exists_and_non_empty ECO_LIMIT_SCALE]} {
             dict set over $name $net
         }
     }
+}
+
+# Map SRAM outputs from 90% of their pins' own limit (ECO_MACRO_CAP, in pF): an
+# A_DOUT net read 65.1 fF in sign-off's extraction against 64 fF on
+# neman_corr-7. Each such net gets the strong buffer at the pin, the same rule
+# for all eight memories.
+if {[env_var_exists_and_non_empty ECO_MACRO_CAP]} {
+    set_max_capacitance $::env(ECO_MACRO_CAP) [current_design]
+    set macro_nets 0
+    dict for {name net} [eco_over_limit $::env(REPORTS_DIR)/5_4_eco_drivers_macro.rpt] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]
+                && [[[$driver getInst] getMaster] getName] ne $::env(PARTITION_CELL)} {
+            dict set over $name $net
+            incr macro_nets
+        }
+    }
+    utl::info FLW 968 "eco: $macro_nets memory output nets over [expr {1000 * $::env(ECO_MACRO_CAP)}] fF"
+    set_max_capacitance [expr {[env_var_exists_and_non_empty ECO_LIMIT_SCALE] ? $::env(ECO_LIMIT_SCALE) * 0.300 : 0.300}] [current_design]
+}
+
+# Top nets into the partitions: the partition is signed off with its inputs on
+# the specification's driver and 0.6 pF, about 0.96 ns of transition at the slow
+# corner (constraints/corr_channel.sdc), and neman_corr-7 brought up to 1.47 ns
+# to its pins from single-strength top drivers. Each top net whose transition at
+# a partition input exceeds ECO_PARTITION_SLEW (ns) gets the strong buffer at
+# its driver.
+if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
+    set partition_nets 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(PARTITION_CELL)} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]
+                    || [$net getSigType] eq "CLOCK"} continue
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "eco: partition pin $name not found"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $::env(ECO_PARTITION_SLEW) && ![dict exists $over [$net getName]]} {
+                dict set over [$net getName] $net
+                incr partition_nets
+            }
+        }
+    }
+    utl::info FLW 969 "eco: $partition_nets top nets over $::env(ECO_PARTITION_SLEW) ns at a partition input"
 }
 
 set buffered 0

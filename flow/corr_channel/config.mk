@@ -41,7 +41,10 @@ export MACRO_PLACEMENT_TCL = $(CHANNEL_FLOW)/macros.tcl
 export PDN_TCL = $(CHANNEL_FLOW)/pdn.tcl
 
 # Placement
+# Port buffers by hook: sg13g2_buf_8 at each output (ports.tcl)
 export PLACE_DENSITY = 0.55
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/place.tcl
 

@@ -22,7 +22,7 @@ CHANNEL_FLOORPLAN_IN := $(CHANNEL_SETTINGS) \
 	$(addprefix flow/common/,make_tracks.tcl fastroute.tcl tapcell.tcl grid_check.tcl) \
 	$(addprefix flow/common/,scan.tcl pins.tcl macros.tcl power.tcl checks.tcl) \
 	flow/corr_channel/floorplan.tcl flow/corr_channel/macros.tcl flow/corr_channel/pdn.tcl
-CHANNEL_PLACE_IN := $(CHANNEL_SETTINGS) flow/common/scan.tcl flow/corr_channel/stitch.tcl \
+CHANNEL_PLACE_IN := $(CHANNEL_SETTINGS) flow/common/scan.tcl flow/corr_channel/ports.tcl flow/corr_channel/stitch.tcl \
 	flow/common/resize.tcl flow/corr_channel/place.tcl
 CHANNEL_CTS_IN := $(CHANNEL_SETTINGS) flow/corr_channel/clock.tcl
 CHANNEL_GRT_IN := $(CHANNEL_SETTINGS) flow/common/route.tcl

@@ -10,6 +10,7 @@ namespace eval balance {
     variable delays {sg13g2_dlygate4sd3_1 0.59 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.09}
     variable prefix clk_pad
     variable memories 1
+    variable wire_share 0
 }
 
 # Delay cells after the net's driver, ending in a buffer that takes over the given loads
@@ -18,8 +19,18 @@ proc balance::pad {net loads need} {
     variable count
     variable delays
     variable prefix
+    variable wire_share
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] x y
+
+    # On the routed database the new nets have no extraction, so each padded
+    # net's loads would read the clock early by their old net's wire. The net
+    # that takes them over carries their share of that wire's capacitance.
+    if {$wire_share} {
+        set sta_net [sta::find_net [$net getName]]
+        set wire [expr {[$sta_net capacitance [sta::cmd_scene] max] - [$sta_net pin_capacitance [sta::cmd_scene] max]}]
+        set share [expr {1e12 * $wire * [llength $loads] / max(1, [llength [$net getITerms]] - 1)}]
+    }
     set chain {}
     set short [expr {$need - 0.10}]
     foreach {master delay} $delays {
@@ -50,7 +61,42 @@ proc balance::pad {net loads need} {
         $iterm disconnect
         $iterm connect $input
     }
+    if {$wire_share} {
+        set_load [format %.4f $share] [get_nets [$input getName]]
+    }
     return [llength $chain]
+}
+
+# Clock nets over the fanout limit
+# The tree builder leaves some roots with up to 16 children, where the library
+# allows 8. Their loads go by place to buffers at the driver, eight at most each.
+proc balance::split {} {
+    variable block
+    variable prefix
+    set saved $prefix
+    set prefix ${saved}_fanout
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {[llength $loads] <= 8} continue
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            balance::pad $net [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {lindex $entry 2}] 0.0
+        }
+        incr split
+    }
+    set prefix $saved
+    utl::info FLW 966 "balance: $split clock nets split for fanout"
+    return $split
 }
 
 # Leaves more than the window ahead of the latest are padded. Estimated from

@@ -4,33 +4,20 @@
 # padded once more here, ahead of hold repair. The SRAMs keep the early clocks
 # that their read paths were given; padded to the floor, a map read missed setup
 # by 0.12 ns on neman_corr-6.
+#
+# Clock nets over the fanout limit are split in the tree step (clock.tcl), so
+# that their wires are routed and extracted before the arrivals are read here.
+# Split here, on neman_corr-7, the new nets carried no extraction, the balancing
+# read their leaves early, and block skew came out at 0.816 ns against 0.8. The
+# split runs once more as a guard and reports what it finds, and each padded
+# net takes its share of its old net's wire capacitance (balance::pad).
 source [file join [file dirname [info script]] balance.tcl]
 
-# Clock nets over the fanout limit
-# The tree builder left some roots with up to 16 children, where the library
-# allows 8. Their loads go by place to buffers at the driver, eight at most each.
-set balance::prefix clk_fanout
-set split 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y $iterm]
-        }
-    }
-    if {[llength $loads] <= 8} continue
-    set loads [lsort -integer -index 0 $loads]
-    set groups [expr {([llength $loads] + 7) / 8}]
-    set size [expr {([llength $loads] + $groups - 1) / $groups}]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-        balance::pad $net [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {lindex $entry 2}] 0.0
-    }
-    incr split
-}
-utl::info FLW 966 "eco: $split clock nets split for fanout"
-
+set balance::wire_share 1
 set balance::prefix clk_eco_pad
+set split [balance::split]
+if {$split > 0} {
+    utl::warn FLW 967 "eco: $split clock nets over the fanout limit after the tree step"
+}
 set balance::memories 0
 balance::run 1 0
