@@ -17,9 +17,12 @@ ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 # The top's round leaves out the resizer's design repair, sizes up the reset
 # release, buffers weak drivers from 90% of their limits, map SRAM outputs from
 # 90% of their 64 fF, and top nets that reach a partition input with more than
-# 0.85 ns of transition, against the 0.96 ns the partition is signed off with
-# (flow/common/eco.tcl). Its hold margin is larger: neman_corr-7 came out at
-# -0.012 ns after a round at 0.08 ns, where the clock nets the round had just
-# padded carried no extraction.
+# 0.75 ns of transition, against the 0.96 ns the partition is signed off with
+# (flow/common/eco.tcl). A net from a strong driver gets its buffer halfway to
+# its loads; routed after a trial round at 0.85 ns, such nets reached 0.946 ns
+# against the 0.95 ns the boundary check allows, so the round starts at 0.75 ns.
+# Its hold margin is larger: neman_corr-7 came out at -0.012 ns after a round
+# at 0.08 ns, where the clock nets the round had just padded carried no
+# extraction.
 TOP_ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SKIP_REPAIR_DESIGN=1 \
-	ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9 ECO_MACRO_CAP=0.0576 ECO_PARTITION_SLEW=0.85
+	ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9 ECO_MACRO_CAP=0.0576 ECO_PARTITION_SLEW=0.75

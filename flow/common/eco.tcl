@@ -41,6 +41,15 @@ if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
     source $::env(ECO_PRE_REPAIR_TCL)
 }
 
+# Constraints again on the clock network as it now stands
+# The flow's SDC fixes each port budget's reference pin, the register nearest
+# the mean clock arrival, at global route. Sign-off picks that register afresh
+# on the final layout, and after the top's balancing an aiding input read 0.12
+# ns less hold there than in the round (trial on neman_corr-7).
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
 # repair
 # Buffer removal and cloning stay off, so the round adds and resizes only. The
 # top skips the resizer's design repair (ECO_SKIP_REPAIR_DESIGN): judging its new
@@ -126,6 +135,7 @@ if {[env_var_exists_and_non_empty ECO_MACRO_CAP]} {
 # to its pins from single-strength top drivers. Each top net whose transition at
 # a partition input exceeds ECO_PARTITION_SLEW (ns) gets the strong buffer at
 # its driver.
+set far [dict create]
 if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
     set partition_nets 0
     foreach inst [$block getInsts] {
@@ -141,12 +151,17 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
             }
             set slew [get_property $pin slew_max]
             if {$slew > $::env(ECO_PARTITION_SLEW) && ![dict exists $over [$net getName]]} {
-                dict set over [$net getName] $net
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+                    dict set far [$net getName] $net
+                } else {
+                    dict set over [$net getName] $net
+                }
                 incr partition_nets
             }
         }
     }
-    utl::info FLW 969 "eco: $partition_nets top nets over $::env(ECO_PARTITION_SLEW) ns at a partition input"
+    utl::info FLW 969 "eco: $partition_nets top nets over $::env(ECO_PARTITION_SLEW) ns at a partition input, [dict size $far] of them from a strong driver"
 }
 
 set buffered 0
@@ -163,6 +178,30 @@ dict for {name net} $over {
     insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location -buffer_name eco_drive_$buffered
 }
 utl::info FLW 964 "eco: [dict size $over] nets over a limit after repair, $buffered buffered at the driver"
+
+# A net that is slow from a strong driver is slow by its wire: its buffer goes
+# halfway between the driver and its loads.
+dict for {name net} $far {
+    set driver [$net getFirstOutput]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr loads
+    }
+    set location [list [ord::dbu_to_microns [expr {round(($x + $sum_x / $loads) / 2)}]] \
+        [ord::dbu_to_microns [expr {round(($y + $sum_y / $loads) / 2)}]]]
+    incr buffered
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location -buffer_name eco_drive_$buffered
+}
+utl::info FLW 970 "eco: [dict size $far] nets buffered halfway to their loads"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
     -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \

@@ -11,6 +11,7 @@ CHANNEL_RTL ?= $(sort $(wildcard $(NEMAN_ROOT)/rtl/channel/*.sv))
 export VERILOG_FILES = $(NEMAN_ROOT)/rtl/lib/neman_pkg.sv $(NEMAN_ROOT)/rtl/lib/sram_256x32.sv $(CHANNEL_RTL)
 export SDC_FILE = $(NEMAN_ROOT)/constraints/corr_channel.sdc
 export CHANNEL_SDC = $(SDC_FILE)
+export ECO_SDC = $(CHANNEL_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # Partial-sum SRAMs

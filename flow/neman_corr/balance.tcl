@@ -11,6 +11,7 @@ namespace eval balance {
     variable prefix clk_pad
     variable memories 1
     variable wire_share 0
+    variable window 0.60
 }
 
 # Delay cells after the net's driver, ending in a buffer that takes over the given loads
@@ -104,7 +105,7 @@ proc balance::split {} {
 # one pass serves.
 proc balance::run {passes estimate} {
     variable block
-    set window 0.60
+    variable window
     set partition_master corr_channel
 
     # the partitions' own trees, from their slow views, with the constraints' late derate

@@ -20,6 +20,7 @@ export SYNTH_BLACKBOXES = corr_channel
 export SDC_FILE = $(NEMAN_ROOT)/constraints/neman_corr.sdc
 export TOP_SDC = $(SDC_FILE)
 export TOP_SCAN_SDC = $(NEMAN_ROOT)/constraints/neman_corr_scan.sdc
+export ECO_SDC = $(TOP_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # Partition and map SRAM views

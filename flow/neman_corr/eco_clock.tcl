@@ -1,16 +1,20 @@
 # neman_corr clock leaves balanced again from the extraction
 # Leaves padded after the tree from placement estimates came out up to 0.6 ns
 # earlier once routed, against the partitions' lines, so the early ones are
-# padded once more here, ahead of hold repair. The SRAMs keep the early clocks
-# that their read paths were given; padded to the floor, a map read missed setup
-# by 0.12 ns on neman_corr-6.
+# padded once more here, ahead of hold repair.
 #
 # Clock nets over the fanout limit are split in the tree step (clock.tcl), so
 # that their wires are routed and extracted before the arrivals are read here.
-# Split here, on neman_corr-7, the new nets carried no extraction, the balancing
-# read their leaves early, and block skew came out at 0.816 ns against 0.8. The
-# split runs once more as a guard and reports what it finds, and each padded
-# net takes its share of its old net's wire capacitance (balance::pad).
+# Split here, on neman_corr-7, the new nets carried no extraction and block skew
+# came out at 0.816 ns against 0.8. The split runs once more as a guard and
+# reports what it finds, and each padded net takes its share of its old net's
+# wire capacitance (balance::pad).
+#
+# The map SRAMs are balanced with the registers. Kept early for their read
+# paths, they set the block's earliest leaf (3.813 ns against 4.643 ns at the
+# partitions' latest, 0.830 ns, in a trial round on neman_corr-7), while the
+# read paths had 0.72 ns of setup to spare. The window is 0.55 ns, since the
+# partitions' latest leaf came out 0.085 ns after the estimate from their views.
 source [file join [file dirname [info script]] balance.tcl]
 
 set balance::wire_share 1
@@ -19,5 +23,6 @@ set split [balance::split]
 if {$split > 0} {
     utl::warn FLW 967 "eco: $split clock nets over the fanout limit after the tree step"
 }
-set balance::memories 0
+set balance::memories 1
+set balance::window 0.55
 balance::run 1 0
