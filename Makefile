@@ -27,6 +27,9 @@ ci-flow: channel-place channel-check
 # Full sign-off (make signoff)
 include signoff.mk
 
+# Hand-off views of both levels (make views)
+include handoff.mk
+
 # Other CI checks (make ci)
 -include ci.mk
 
@@ -36,3 +39,6 @@ help:
 	@echo "channel-views                                               corr_channel LEF and Liberty for the top"
 	@echo "ci-flow                                                     flow through placement, with checks"
 	@echo "top-*                                                       neman_corr (flow/neman_corr/neman_corr.mk)"
+	@echo "signoff                                                     both levels to GDS, sign-off and every own check"
+	@echo "views                                                       hand-off views of both levels, read back (handoff.mk)"
+	@echo "trunk-report                                                core_clk trunk, gates and regions at slow and fast"

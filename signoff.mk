@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-four-state check-sample-latency check-scan-shift check-clock \
 	check-scan-paths check-utilisation check-channel-widths check-partition-placement \
-	check-partition-boundary check-idle-power check-flat-timing
+	check-partition-boundary check-idle-power check-flat-timing trunk-report
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff signoff-channel signoff-top own-checks

@@ -72,6 +72,253 @@ channels between partitions     at most 40 um    37.8 um
 L5 strip                        60 um            about 87 um
 ==============================  ===============  ==========================
 
+Size by unit
+------------
+
+At ``LAGS`` = 24 the block places 209,494 cells. That is four partitions of
+42,587 (run corr_channel-8) and a top of 39,146 (run neman_corr-7), against the
+plan's estimate of about 83,500. ``LAGS`` is already at the lowest accepted
+value and the function is complete, so the difference comes from what the units
+cost in this library and from the growth after synthesis.
+
+Synthesised cells
+~~~~~~~~~~~~~~~~~
+
+Both levels are synthesised hierarchically (``SYNTH_HIERARCHICAL`` = 1), so each
+module keeps its own netlist and every cell can be counted to its unit, the
+first level of its instance path. The partition's figures come from the
+synthesis that corr_channel-8 was built from. The top's come from that of
+neman_corr-7, in which the four partitions are black boxes. The RTL has not
+changed since its freeze at commit c7a9a98. We counted the instances in each
+level's ``1_2_yosys.v``, and the totals agree with the yosys report
+(``synth_stat.txt``) and with the sign-off reports of both runs (synth_cells
+37,297 and 27,473, registers 5,000 and 6,488). Areas are the kit's Liberty
+areas, rounded per row, without the SRAM macros and before scan stitching turns
+each sg13g2_dfrbpq_1 (49.0 um2) into an sg13g2_sdfrbpq_1 (63.5 um2). The counts
+include the buffers that ABC leaves (1,813 in the partition and 1,950 at the
+top), which the floorplan step removes.
+
+==========================  ================  ======  =======  =====
+``corr_channel`` unit       module            cells   um2      flops
+==========================  ================  ======  =======  =====
+``u_l1_lags``               ``lag_bank``      9,135   148,610  1,224
+``u_l5_lags``               ``lag_bank``      9,135   148,610  1,224
+``u_dft``                   ``dft8``          4,297   76,788   893
+``u_ctrl``                  ``ch_ctrl``       2,415   45,134   586
+``u_l1_dump``               ``dump_ctrl``     2,377   27,054   154
+``u_l5_dump``               ``dump_ctrl``     2,364   27,036   154
+``u_l1_code_nco``           ``code_nco``      1,376   17,380   99
+``u_l5_code_nco``           ``code_nco``      1,376   17,380   99
+``u_l5_code``               ``l5_code``       795     10,485   90
+``u_l1_wipeoff``            ``wipeoff``       727     8,489    35
+``u_l5_wipeoff``            ``wipeoff``       699     8,440    35
+``u_l1_epoch``              ``code_epoch``    614     10,783   117
+``u_l1_carrier``            ``carrier_nco``   578     7,279    32
+``u_l5_carrier``            ``carrier_nco``   578     7,279    32
+``u_l1_code``               ``ca_code``       474     6,745    60
+``u_l5_epoch``              ``code_epoch``    290     7,513    115
+port registers              ``corr_channel``  61      2,580    51
+``u_l1_mem``, ``u_l5_mem``  ``sram_256x32``   6       44       0
+total                                         37,297  577,632  5,000
+==========================  ================  ======  =======  =====
+
+========================  ================  ======  =======  =====
+``neman_corr`` unit       module            cells   um2      flops
+========================  ================  ======  =======  =====
+``u_bcast``               ``sample_bcast``  5,811   91,965   999
+``u_map``                 ``map_unit``      5,627   102,607  1,295
+``u_est``                 ``edge_est``      4,331   81,276   1,095
+``u_readout``             ``map_readout``   3,792   67,902   834
+``u_loop``                ``delay_loop``    2,637   42,481   483
+``u_regs``                ``reg_port``      2,342   43,812   597
+``u_aid``                 ``aid_in``        1,295   37,588   645
+``u_gates``               ``gate_ctrl``     579     9,802    118
+``u_l1_fifo``             ``sample_fifo``   422     10,521   163
+``u_l5_fifo``             ``sample_fifo``   421     10,516   163
+``u_ch0_skid``            ``skid_buffer``   157     5,476    88
+four reset synchronisers  ``reset_sync``    28      581      8
+glue                      ``neman_corr``    31      207      0
+total                                       27,473  504,734  6,488
+========================  ================  ======  =======  =====
+
+The two lag banks hold 49% of the channel's cells and 51% of its area.
+
+Lag accumulators
+~~~~~~~~~~~~~~~~
+
+Each lag adds the wiped sample (9 bits signed, at most 176 in magnitude) into
+an I and a Q accumulator of 24 bits. A sum of fewer than 2^14 samples stays
+below 2^22, so 23 bits would hold it and the specification keeps one bit to
+spare. A channel has ``LAGS`` x 2 x 2 = 96 accumulators.
+
+The input cone of the 24 flops of one accumulator (``acc_i`` of lag 5 in
+``u_l1_lags``) holds 160 cells that feed no other accumulator, and all 48
+accumulators of the bank have exactly that count:
+
+=======================================  =====
+cells of one accumulator                 count
+=======================================  =====
+XOR2 and XNOR2                           45
+NAND, NOR, AND, AOI and OAI              106
+buffers, inverters and one MUX2          9
+flops (sg13g2_dfrbpq_1)                  24
+total                                    184
+=======================================  =====
+
+A sum bit is the XOR of three inputs and its carry their majority. With a
+full-adder cell that is one cell a bit, but SG13G2 has neither a full-adder nor
+a half-adder cell. Synthesis therefore builds each bit from about two XOR-type
+cells for the sum and four NAND, NOR, AOI or OAI cells for the carry, the clear
+on restart and the chip's sign select, 6.7 cells a bit in all. The enable costs
+nothing per bit, because synthesis puts all 1,152 accumulator flops of a bank
+behind one clock gate. Every flop has an asynchronous reset, as the RTL
+asks and as every flop in the kit has, so the 24 flops are 13% of the
+accumulator's cells but 40% of its 2,920 um2 (1,176 um2).
+
+=====================================  =====  =======  =====
+part of ``u_l1_lags``                  cells  um2      flops
+=====================================  =====  =======  =====
+48 accumulators (24 lags, I and Q)     8,832  140,172  1,152
+code line and restart copies           72     3,527    72
+load buffers shared by the lags        228    4,843    0
+clock gates and tie cell               3      69       0
+total                                  9,135  148,610  1,224
+=====================================  =====  =======  =====
+
+The 96 accumulators of a channel take 96 x 184 = 17,664 cells, 47% of its
+37,297, and the rest of the two banks is 606 cells.
+
+Other word widths
+~~~~~~~~~~~~~~~~~
+
+The other large units follow from their word widths in the same way, at six to
+seven cells an adder bit. The NCOs' 32-bit adders, for example, take 200 to 232
+cells each.
+
+==========================  =======  ============================================  ======  =====
+unit                        level    main words                                    cells   flops
+==========================  =======  ============================================  ======  =====
+lag banks (2)               channel  96 accumulators of 24 bits                    18,270  2,448
+dump control (2)            channel  select of 24 lags x 48 bits, shift and        4,741   308
+                                     saturation to 16 + 16 bits
+DFT                         channel  16-bit partials, 17-bit u, 18-bit v, 26-bit   4,297   893
+                                     rotation product, 20-bit bins
+code and carrier NCOs (4)   channel  32-bit phase and rate adders, two or three    3,908   262
+                                     each
+``map_unit``                top      16-bit magnitudes, three 8 x 8 products,      5,627   1,295
+                                     32-bit power and map words
+``edge_est``                top      40-bit shared adder, 32-bit map words,        4,331   1,095
+                                     9-bit quotient, 24-bit delays
+``sample_bcast``            top      24 pending slots with 24-bit targets          5,811   999
+==========================  =======  ============================================  ======  =====
+
+The DFT has about 440 adder bits in words of 17 to 26 bits. At 6.7 cells a
+bit they come to about 2,950 cells, and with the 893 flops that is about 90% of
+the unit. ``map_unit`` registers the 32-bit DOUT of all eight map SRAMs (256
+flops) and keeps each channel's band epochs (192 flops). ``edge_est`` shares one
+adder, so a quarter of its cells are flops, nearly half of them per-channel
+results and queued epochs. In ``sample_bcast`` the targets of the 24 slots (four
+channels, two bands, three kinds) are 576 flops, each slot with its own
+compare.
+
+Corrected estimate
+~~~~~~~~~~~~~~~~~~
+
+The cell count grows from synthesis to the routed database as below. We sorted
+the cells of each routed netlist (``6_final.v``) by the names that each flow
+step gives its cells, and took the antenna diodes from ``6_final.def``. The
+totals are the placed_cells of the two runs' sign-off reports, which leave out
+fill and decap.
+
+=============================================  ==============  ============
+cells                                          corr_channel-8  neman_corr-7
+=============================================  ==============  ============
+synthesised                                    37,297          27,473
+synthesis buffers, ties and delays, removed    -1,837          -1,989
+design and timing repair buffers               4,264           5,380
+clock tree (top: trunk, splits, leaf padding)  1,755           4,690
+hold delay cells                               511             1,237
+tie cells, one per load                        360             1,199
+port and chain buffers                         182             245
+antenna diodes                                 55              911
+placed                                         42,587          39,146
+placed over synthesised                        1.142           1.425
+=============================================  ==============  ============
+
+The partition grows by 14%, close to the 15% that the plan allowed. The top
+grows by 43%. Its clock tree is 4,690 cells, 2,224 of them padding that brings
+its leaves up to the partitions' arrival, and for its size it gets more repair
+buffers, hold cells, tie cells and antenna diodes than the partition.
+
+Against the plan's unit estimates (Neman-CORR architecture, Units and pipeline),
+which were made for ``LAGS`` = 32:
+
+=========================================  ======  ===========
+unit                                       plan    synthesised
+=========================================  ======  ===========
+carrier NCOs and wipe-off                  1,200   2,582
+code NCOs and generators                   700     4,021
+code epochs                                none    904
+lag banks                                  11,500  18,270
+dump control                               1,500   4,741
+DFT                                        2,000   4,297
+channel control                            600     2,415
+port registers and SRAM wrappers           none    67
+channel                                    17,500  37,297
+sample FIFOs and broadcast                 700     6,654
+``map_unit``                               3,000   5,627
+``edge_est``                               3,000   4,331
+``delay_loop``                             2,000   2,637
+``map_readout``                            1,800   3,792
+``reg_port``                               2,500   2,342
+``gate_ctrl`` and ``aid_in``               700     1,874
+skid buffer, reset synchronisers, glue     none    216
+top                                        13,500  27,473
+=========================================  ======  ===========
+
+The plan's top rows add up to 13,700, and its text gives 13,500.
+
+=======================  ======================  ===============================
+figure                   plan                    measured, ``LAGS`` = 24
+=======================  ======================  ===============================
+synthesised cells        4 x 17,500 + 13,500     4 x 37,297 + 27,473 = 176,661
+                         = 83,500
+placed cells             about 83,500            4 x 42,587 + 39,146 = 209,494
+placed over synthesised  1.15                    1.142 partition, 1.425 top,
+                                                 1.186 block
+=======================  ======================  ===============================
+
+The corrected size is therefore 176,661 synthesised and 209,494 placed cells,
+2.5 times the estimate. The plan's 83,500 is a synthesis figure, and with its
+own 15% growth it would have placed about 96,000 (DR-13). Each further lag
+adds four accumulators (736 cells) and its share of the dump select to every
+channel, about 850 synthesised cells, which is why ``LAGS`` stays at 24. That
+figure is an estimate from the tables above, since no other ``LAGS`` has been
+synthesised.
+
+The figures differ from the plan's for three reasons:
+
+1. Arithmetic costs more than the plan allowed. The plan's 11,500 cells for
+   128 accumulators allow about 90 cells for each with its flops, near the 80
+   or so that one full-adder cell a bit would give (our estimate). Here an
+   accumulator takes 184. Every other adder pays the same, in the NCOs (whose
+   32-bit adders are carry-select for timing), the dump select, the DFT, the
+   map power and the estimator.
+2. Some units hold more than their estimate counted. The channel computes
+   each band's code epoch for the estimator, which the plan's rows leave out.
+   ``sample_bcast`` holds 576 target flops against the 700 cells planned for
+   the FIFOs and the broadcast together. A channel has 5,000 flops against the
+   plan's 3,600.
+3. The top grows by 43% from synthesis to placement, against the 15% allowed.
+
+Of the 93,161 cells by which the synthesised block exceeds 83,500, the lag
+banks account for 27,080 even with 24 lags instead of 32. The other channel
+units account for 52,108 over four copies and the top for 13,973, so the
+extra cost is spread over every unit and not confined to the lag banks. Still,
+the lag banks alone come to 4 x 18,270 = 73,080 cells, 88% of the estimate
+before any other unit is counted, so no accepted ``LAGS`` can meet the estimate
+with the function kept whole.
+
 Regions
 -------
 

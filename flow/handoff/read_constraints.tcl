@@ -34,4 +34,4 @@ foreach name {{setup slack} {hold slack} {setup TNS} {hold TNS}} value $figures 
         views_fail "[file tail $sdc] gives $name $value ns where the project SDC gave $reference ns"
     }
 }
-puts "VIEWS PASS [file tail $sdc] reads on [file tail $::env(VIEWS_NETLIST)] with every name found, [format {setup %.3f ns, hold %.3f ns, TNS %.3f and %.3f ns} {*}$figures] as from the project SDC"
+puts "VIEWS PASS [file tail $sdc] read on [file tail $::env(VIEWS_NETLIST)], [format {setup %.3f ns, hold %.3f ns, TNS %.3f and %.3f ns} {*}$figures] as from the project SDC"

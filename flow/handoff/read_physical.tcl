@@ -26,6 +26,55 @@ foreach term [$master getMTerms] {
     }
 }
 
+# Every signal pin can be reached from outside: a point just beyond one of
+# its shape's edges lies off the block or clear of the obstructions on its layer
+set width [$master getWidth]
+set height [$master getHeight]
+set obstructions {}
+foreach box [$master getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc clear_at {x y layer} {
+    if {$x <= 0 || $x >= $::width || $y <= 0 || $y >= $::height} {
+        return 1
+    }
+    if {[dict exists $::obstructions $layer]} {
+        foreach box [dict get $::obstructions $layer] {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set enclosed {}
+foreach term [$master getMTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set reached 0
+    foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+            set layer [[$box getTechLayer] getName]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach {probe_x probe_y} [list [expr {[$box xMin] - 5}] $y [expr {[$box xMax] + 5}] $y \
+                    $x [expr {[$box yMin] - 5}] $x [expr {[$box yMax] + 5}]] {
+                if {[clear_at $probe_x $probe_y $layer]} {
+                    set reached 1
+                }
+            }
+        }
+    }
+    if {!$reached} {
+        lappend enclosed [$term getName]
+    }
+}
+if {[llength $enclosed]} {
+    views_fail "[llength $enclosed] pins of $design.lef are enclosed by its obstructions ([lrange $enclosed 0 4])"
+}
+
 # Every corner's cell has exactly the abstract's pins
 # write_timing_model lists the supply ports as plain inputs without arcs, so
 # those are taken as they come.

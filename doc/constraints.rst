@@ -1,0 +1,330 @@
+Timing constraints
+==================
+
+Neman-CORR is timed from three files in ``constraints/``. ``corr_channel.sdc``
+constrains the partition and ``neman_corr.sdc`` the top level, which reads its
+scan ports from ``neman_corr_scan.sdc``. Each file serves both modes. Sign-off
+names the mode (``SIGNOFF_MODE`` is ``func`` or ``shift``), and the
+implementation flow reads the files without one. Figures come from the last
+full sign-off runs, corr_channel-8 and neman_corr-7, unless stated.
+
+Clocks and modes
+----------------
+
+Every clock is created on its port, and there are no generated clocks. The six
+regional gates pass ``core_clk`` on, and the partition sees its gated branch as
+its own clock ``clk``. Setup uncertainty is 3% of the period, rounded up to the
+picosecond, and hold uncertainty is 0.050 ns on every clock.
+
+==========  ==========  ==========  ===========  ==========  ===========
+clock       level       func (ns)   func setup   shift (ns)  shift setup
+                                    uncertainty              uncertainty
+==========  ==========  ==========  ===========  ==========  ===========
+core_clk    top         8.695       0.261        40.000      1.200
+l1_clk      top         61.094      1.833        40.000      1.200
+l5_clk      top         24.437      0.734        40.000      1.200
+host_clk    top         20.000      0.600        40.000      1.200
+clk         partition   8.695       0.261        40.000      1.200
+==========  ==========  ==========  ===========  ==========  ===========
+
+The four top clocks are asynchronous to each other. They are not put in clock
+groups. Every path between them is a crossing and carries a bound instead (see
+"Exceptions").
+
+In ``func`` the top holds ``scan_en`` and ``test_mode`` at 0 by case analysis.
+In ``shift`` both levels hold them at 1, so every scan flop takes its scan data
+input and every clock gate is open. At the top, ``test_mode`` also takes each
+reset straight from its pin to the flops, past its synchroniser. The
+partition's ``func`` leaves both controls free, and its scan enables and chain
+heads are timed as data against the partition budget.
+
+The flow reads the files with the ``func`` periods and with ``scan_en`` and
+``test_mode`` free, so that repair also sees the scan and test paths. At the
+top the chain heads are then timed from the clock at the pin, as in ``shift``,
+and hold repair pads each one for the tester's data (about 4 ns, DR-14).
+
+Port budgets
+------------
+
+At the top, a budget counts from the clock at our pin where the sender forwards
+its clock with the data. It counts from the mean register arrival where the
+sender's tree is balanced to ours (aiding), and for the scan ports in ``func``,
+which face the rest of the chip. Figures are the external delay in ns, minimum
+to maximum. The numbers in parentheses refer to the exception tables below.
+
+=============================  ============================  =========  ========================  =====================
+interface                      ports                         clock      func                      shift
+=============================  ============================  =========  ========================  =====================
+L1 samples                     ``l1_i``, ``l1_q``,           l1_clk     in 0 to 24.0, pin         bounded (9)
+                               ``l1_valid``
+L5 samples                     ``l5_i``, ``l5_q``,           l5_clk     in 0 to 10.0, pin         bounded (9)
+                               ``l5_valid``
+aiding                         ``aid_data``, ``aid_valid``   core_clk   in 0 to 4.3, mean         bounded (9)
+register port and map stream   ``reg_req``, ``reg_we``,      host_clk   in 0 to 10.0, pin         bounded (9)
+                               ``reg_addr``, ``reg_wdata``,
+                               ``map_ready``
+register port and map stream   ``reg_ack``, ``reg_rdata``,   host_clk   out 0 to 10.0, pin        out 0 to 16.0, pin
+                               ``map_data``, ``map_valid``,
+                               ``map_last``
+scan chains                    ``scan_in``, ``scan_out``     chain's    in and out 0 to 40% of    in and out 0 to 16.0,
+                                                             clock      the period, mean, setup   pin
+                                                                        not timed (7, 8)
+test controls                  ``scan_en``, ``test_mode``    core_clk   in 0 to 3.478, pin,       in 0 to 16.0, pin,
+                                                                        held at 0                 held at 1
+resets                         ``core_rst_n``,               own clock  in 0, bounded (6)         in 0, bounded (6)
+                               ``l1_rst_n``, ``l5_rst_n``,
+                               ``host_rst_n``
+=============================  ============================  =========  ========================  =====================
+
+Forty percent of a chain clock's period is 3.478 ns for chains 0 to 19
+(``core_clk``), 24.438 ns for chain 20 (``l1_clk``), 9.775 ns for chain 21
+(``l5_clk``) and 8.000 ns for chain 22 (``host_clk``). A reset's zero input
+delay only names its clock, so that the timer counts its paths. Its real limit
+is the 8.0 ns bound.
+
+The partition gives every port except ``clk`` half the period on each side,
+from the mean register arrival: 4.3475 ns in ``func`` and 20.0 ns in ``shift``.
+This covers ``smp_*``, ``ctl_*``, ``dft_*``, ``sts_running``, ``rst_n``,
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. It leaves the top the
+other half of the cycle for its side of each path, for example from the
+broadcast register (c1) to the channel port register (c2).
+
+Drivers and loads
+-----------------
+
+The top drives every input, clocks included, with sg13g2_buf_4 and loads every
+output with 10 fF, in both modes. It also limits fanout to 8.
+
+The partition starts from the same driver and 10 fF, and then adds the context
+that its pins see at the top. In neman_corr-7 (slow corner, sign-off's
+extraction) the partition's pins join top nets of up to 416 fF at an output and
+531 fF at an input. We load the ports as follows:
+
+========  ===========================================================  ===========================================
+load      ports                                                        effect
+========  ===========================================================  ===========================================
+0.500 pF  ``ctl_rdata``, ``dft_valid``, ``dft_hdr``, ``dft_start``,    covers the longest top net at an output
+          ``dft_band``, ``dft_lag``, ``dft_bin``, ``dft_i``,
+          ``dft_q``, ``sts_running``
+0.600 pF  ``smp_*``, ``ctl_valid``, ``ctl_we``, ``ctl_addr``,          on the sg13g2_buf_4 driver, about 0.96 ns
+          ``ctl_wdata``, ``dft_ready``, ``rst_n``, ``scan_en``,        of transition at the slow corner
+          ``test_mode``, ``scan_in``
+0.120 pF  ``scan_out``                                                 short nets to the next partition's chain
+                                                                       (91 fF at most)
+none      ``clk``                                                      driver only
+========  ===========================================================  ===========================================
+
+The input transition is made by loading the driver, because a transition of its
+own would not count beside the driving cell, which OpenSTA reads first. The
+hand-off views are written without the driver and the context
+(``flow/corr_channel/views.tcl`` sets ``views_without_drivers``), since
+``write_timing_model`` would count the driver into every arc, and the views'
+tables span the loads and transitions anyway.
+
+Note that corr_channel-8 was signed off before this context was added (its
+record has 10 fF on every port), so the context has not yet been through a
+partition sign-off run. ``make check-partition-boundary`` holds the routed top
+to it. On neman_corr-7, which was routed before the context, that check finds
+38 of the 732 partition pins over it, with input transitions up to 1.47 ns
+(``u_ch0/scan_en``).
+
+Derates
+-------
+
+Both levels derate every cell and net delay by 5% (early 0.95, late 1.05), the
+on-chip variation of the specification. Every instance has slow, typical and
+fast views, so no larger derate applies.
+
+Exceptions
+----------
+
+The specification allows timing exceptions only at clock-domain crossings.
+Every crossing at the top is bounded by ``set_max_delay 8.0
+-ignore_clock_latency`` with ``set_false_path -hold``. The bound is the
+specification's longest (8.0 ns, under one core period), so a Gray pointer or a
+held command settles before the other side uses it. No SDC has a multicycle
+path, a minimum delay, a clock group or a disabled arc. The partition has no
+crossing, and its only exceptions are its case analyses in ``shift``.
+
+Endpoint counts are sign-off's record of neman_corr-7 at the slow corner, in
+each mode where the exception applies. Sign-off counts each command on its own,
+so a bound and its hold cut count the same endpoints twice. Its total of 14,056
+excepted endpoints is 2 x 329 + 46 = 704 in ``func`` and 2 x 6,676 = 13,352 in
+``shift``. Case analysis is not in that record. For it we give the pins that it
+holds, counted by us on the neman_corr-7 database (one STA session at the slow
+corner, with the files read as the flow reads them) and by tracing the
+corr_channel-8 netlist through buffers, antenna diodes left out. corr_channel-8
+records 2 exceptions and no excepted endpoints. The same STA session gives the
+endpoints of row 10, which sign-off never reads.
+
+Exceptions at a crossing (all in ``neman_corr.sdc``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 10 28 26
+
+   * - row
+     - exception
+     - modes
+     - endpoints
+     - reason
+     - proved by
+   * - 1
+     - bound and hold cut to the first stage of every ``sync_2ff`` inside a
+       unit (``*/*/stage1*/D``)
+     - func, shift
+     - 51
+     - Gray pointers, drop counts, the map FIFO's clear handshake and the
+       register port's request and acknowledge, each into two stages. The
+       reset synchronisers take a constant and are left out.
+     - Sign-off crossings, synchroniser entry (44 crossings). Bench runs
+       ``reset_cross_fifo`` and ``reset_cross_reg``.
+   * - 2
+     - bound and hold cut from the L1 and L5 FIFO words to ``core_clk``
+     - func, shift
+     - 126
+     - A word is read only at an address that the synchronised write pointer
+       has passed.
+     - Sign-off crossings, qualified entry of the FIFO words (2,152 crossings
+       with row 3). Bench runs ``workload`` and ``reset_cross_fifo``.
+   * - 3
+     - bound and hold cut from the map stream FIFO words to ``host_clk``
+     - func, shift
+     - 33
+     - As row 2.
+     - As row 2, with bench runs ``mapflow`` and ``reset_cross_fifo``.
+   * - 4
+     - bound and hold cut from the register command (``u_regs/cmd_*``) to
+       ``core_clk``
+     - func, shift
+     - 74
+     - The command is held from request to acknowledge and taken after the
+       synchronised request.
+     - Sign-off crossings, qualified entry (253 crossings). Bench run
+       ``reset_cross_reg``.
+   * - 5
+     - bound and hold cut from the register read data
+       (``u_regs/rdata_core*``) to ``host_clk``
+     - func, shift
+     - 32
+     - The data is held while the acknowledge is high and taken after the
+       synchronised acknowledge.
+     - Sign-off crossings, qualified entry (32 crossings). Bench run
+       ``reset_cross_reg``.
+   * - 6
+     - bound and hold cut from the four reset ports
+     - func, shift
+     - 13 in func, 6,216 in shift
+     - Asynchronous assertion, and release through the domain's two-stage
+       synchroniser. In ``shift``, ``test_mode`` takes each reset straight to
+       its flops, as an asynchronous input.
+     - Sign-off crossings, reset entries (15 crossings, searched in ``func``
+       only). Bench runs ``reset_domains`` and ``reset_min``. In ``shift`` the
+       tester holds the resets released, as ``make check-scan-shift`` does.
+
+Exceptions outside a crossing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 10 28 26
+
+   * - row
+     - exception
+     - modes
+     - endpoints
+     - reason
+     - proved by
+   * - 7
+     - setup not timed to each ``scan_out`` (``neman_corr_scan.sdc``, one
+       command per chain)
+     - func, and the flow
+     - 23, one per chain
+     - With ``scan_en`` low a tail only mirrors its last flop, and nothing
+       outside samples it. The partitions' tails sit behind about 4 ns of tree.
+     - ``make check-scan-paths`` shows that each tail is driven by one scan
+       flop alone (passes on corr_channel-8 and neman_corr-7).
+   * - 8
+     - setup not timed from each ``scan_in`` (``neman_corr_scan.sdc``, one
+       command per chain)
+     - func
+     - 23, one per chain
+     - A head reaches only the scan data input of its first flop, which the
+       scan mux does not select. Its shift padding cannot also meet a budget
+       from the mean arrival.
+     - ``make check-scan-paths`` shows that each head reaches scan data inputs
+       alone and that every scan enable comes from ``scan_en`` (same runs).
+       Sign-off crossings lists the 16 partition heads as a static crossing,
+       with its reason and not verified.
+   * - 9
+     - bound and hold cut from the 126 functional inputs (L1, L5, aiding,
+       register port, ``map_ready``)
+     - shift
+     - 144
+     - With ``scan_en`` high every flop takes its scan data, and the tester
+       holds these inputs. The library's hold check on a scan flop's D has no
+       condition on SCE and would ask for about 4 ns of delay on every input.
+     - ``make check-scan-paths`` (every scan enable from ``scan_en``). ``make
+       check-scan-shift`` drives random values on every functional input while
+       it shifts, with no delays (passes on neman_corr-6).
+   * - 10
+     - bound and hold cut from ``scan_en`` and ``test_mode``
+       (``neman_corr_scan.sdc``)
+     - the flow only
+     - 12,844 (our count)
+     - Both are static controls, set before any clock runs. The flow leaves
+       them free so that the chains get hold repair.
+     - Not read by sign-off, which holds both by case analysis.
+
+Case analysis, which sets the modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 36 28
+
+   * - row
+     - command
+     - level
+     - pins held (our count)
+     - reason and check
+   * - 11
+     - ``scan_en`` 0 and ``test_mode`` 0 in ``func``
+     - top
+     - ``scan_en``: 6,646 (6,488 scan flop SCE, 154 clock gate SCE, 4 partition
+       ``scan_en``). ``test_mode``: 6,198 (6,184 reset pins through the reset
+       synchronisers' bypass, 6 scan flop D, 4 partition ``rst_n``, 4 partition
+       ``test_mode``).
+     - The chip holds scan and test off in functional operation. The
+       ``[[inserted]]`` entries of both sign-off configurations name the same
+       values.
+   * - 12
+     - ``scan_en`` 1 and ``test_mode`` 1 in ``shift``
+     - top
+     - as row 11
+     - The tester holds both high while it shifts, as ``make check-scan-shift``
+       does.
+   * - 13
+     - ``scan_en`` 1 and ``test_mode`` 1 in ``shift``
+     - partition
+     - ``scan_en``: 5,065 (5,000 scan flop SCE, 65 clock gate SCE).
+       ``test_mode``: none.
+     - as row 12. ``test_mode`` is unread in the partition (an ``[[allow]]``
+       entry in ``signoff/corr_channel.toml``).
+
+Sign-off counts 20 exceptions at the top. These are rows 1 to 6 and 9 at two
+commands each, rows 7 and 8 at one command each inside their loop, and the four
+case analyses. Its exceptions check finds a reason beside every one and a path
+under every one, and its constrained check finds every path between clocks
+timed or bounded.
+
+Rows 7, 8 and 9 stand outside a crossing, against the specification. They stay
+for now and are listed in ``signoff/pending`` under ``scan_func_exceptions``.
+Rows 7 and 8 would go once the scan ports get a ``func`` budget that the padded
+chains meet, or once each head and tail gets a register at the top, clocked on
+the negative edge of its chain clock, or a lock-up latch, so that the port no
+longer sees the head's padding or the partition's tree. Row 9 would go once the
+functional inputs are timed to the ``shift`` budget (0 to 16 ns from the pin),
+which needs their port registers to meet hold against the tree, at about 4 ns
+of delay on each input. Row 10 is read by the flow alone and never reaches
+sign-off. We take the case analyses (rows 11 to 13) as the definition of the
+two modes that the specification names, so they are not listed in
+``signoff/pending``.

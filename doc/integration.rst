@@ -1,0 +1,423 @@
+Integration notes
+=================
+
+Neman-CORR goes into the payload SoC as one hard block, ``neman_corr``, which
+holds the four ``corr_channel`` partitions and the eight map SRAMs. The SoC
+places it once, with the front end in the block's northeast notch beside its RF
+pads. Function, ports and registers are specified in :doc:`spec` and
+:doc:`interface`, the floorplan and clocking in :doc:`floorplan`, and the
+constraints in :doc:`constraints`.
+
+Every figure here comes from the routed top of run neman_corr-7 and the routed
+partition of run corr_channel-8, unless another run is named. The partition is
+signed off on corr_channel-8. The top is not signed off, and what is still open
+is listed at the end. Coordinates are in um, with the origin at the block's
+southwest corner and the block in R0.
+
+Outline and keep-outs
+---------------------
+
+The block is an L inside a square bounding box of side 3594.72 um
+(12.92 mm2). The notch runs from (1976.64, 2154.60) to the northeast corner,
+1618.08 um wide and 1440.12 um tall, so the block itself covers 10.59 mm2. The
+west arm holds ``u_ch0`` and ``u_ch1`` (R0), and the east arm below the notch
+holds ``u_ch2`` and ``u_ch3`` (MY). The map SRAMs fill the southwest corner up
+to x = 853.44 and y = 1143.90, and the top logic, the clock hub and the sample
+FIFOs lie between the arms.
+
+=====================  ==========================================  ==========================================
+keep-out               area                                        what it keeps out
+=====================  ==========================================  ==========================================
+notch                  x from 1976.64, y from 2154.60              cells, and wires on every routing and cut
+                                                                   layer from y = 2155.10
+plain channel, west    x 0 to 1546.56, y 2494.80 to 2532.60        cells (wires pass)
+plain channel, east    x 2048.16 to 3594.72, y 1058.40 to 1096.20  cells (wires pass)
+=====================  ==========================================  ==========================================
+
+Only the notch concerns the SoC. The abstract obstructs every layer that the
+block uses over the rest of the outline, TopMetal2 included, so no SoC wire
+crosses the block.
+
+Note that the layout reaches slightly past its outline. The rows beside the
+notch end with well and implant shapes up to 0.24 um into it, and the Metal1
+VSS rail of the row below the notch is centred on its lower edge, so the rail
+and its contacts reach 0.22 um into the notch from x = 1976.64 to 2038.08.
+That rail is why the notch obstructions start 0.5 um up. Along the south edge,
+between x = 863.5 and 2038.1, the bottom rail and its cells reach 0.22 um below
+the outline, and eight VSS straps end in via stacks that reach 0.63 um below it
+on TopMetal1. NWell reaches 0.24 um past the west edge. The front end and
+the SoC's own cells must keep the kit's spacing to these shapes. Also note that
+the GDS boundary layer covers the whole square, notch included.
+
+Pins
+----
+
+The block has 249 signal pins and the supplies VDD and VSS. Each signal pin is
+a 0.2 um by 1.0 um rectangle on a routing track, reaching 1 um in from its
+edge, on Metal2 along the south edge and the notch's lower edge and on Metal3
+along the west edge and the notch's west edge. The groups below were read from
+the neman_corr-7 database. Positions are pin centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 6 6 8 16 22
+
+   * - interface
+     - ports
+     - in
+     - out
+     - layer
+     - edge
+     - position (um)
+   * - L1 samples
+     - ``l1_clk``, ``l1_rst_n``, ``l1_i[3:0]``, ``l1_q[3:0]``, ``l1_valid``
+     - 11
+     - 0
+     - Metal3
+     - notch, west edge (x = 1976.64)
+     - y = 2167.2 (``l1_clk``) to 2217.2, 5 um apart
+   * - L5 samples
+     - ``l5_clk``, ``l5_rst_n``, ``l5_i[3:0]``, ``l5_q[3:0]``, ``l5_valid``
+     - 11
+     - 0
+     - Metal2
+     - notch, lower edge (y = 2154.60)
+     - x = 1984.3 (``l5_clk``) to 2040.5, 5.6 um apart
+   * - aiding
+     - ``aid_data[31:0]``
+     - 32
+     - 0
+     - Metal3
+     - west
+     - y = 213.4 to 348.2, between the first and second SRAM rows
+   * - aiding
+     - ``aid_data[63:32]``, ``aid_valid``
+     - 33
+     - 0
+     - Metal3
+     - west
+     - y = 795.5 to 930.3, between the third and fourth SRAM rows
+   * - register port
+     - ``host_clk``, ``host_rst_n``
+     - 2
+     - 0
+     - Metal2
+     - south
+     - x = 877.4 and 885.6
+   * - map stream
+     - ``map_data[31:0]``, ``map_last``, ``map_ready``, ``map_valid``
+     - 1
+     - 34
+     - Metal2
+     - south
+     - x = 893.8 to 1171.2, 8.16 um apart
+   * - register port
+     - ``reg_ack``, ``reg_addr[7:0]``, ``reg_rdata[31:0]``, ``reg_req``,
+       ``reg_wdata[31:0]``, ``reg_we``
+     - 42
+     - 33
+     - Metal2
+     - south
+     - x = 1179.4 to 1783.2, 8.16 um apart
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - 0
+     - Metal2
+     - south
+     - x = 1797.6 (mid edge) and 1809.6
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - 2
+     - 0
+     - Metal2
+     - south
+     - x = 1813.9 and 2026.1
+   * - scan chains
+     - ``scan_in[22:0]``, ``scan_out[22:0]``
+     - 23
+     - 23
+     - Metal2
+     - south
+     - x = 1818.7 to 1917.6 (in) and 1922.4 to 2021.3 (out), about 4.5 um
+       apart
+   * - total
+     -
+     - 159
+     - 90
+     -
+     -
+     -
+
+Along the south edge the pins follow their names from west to east, so the map
+stream and the register port sit side by side west of ``core_clk``, and the
+reset, test and scan pins east of it. No signal pin is on the north or east
+edge.
+
+Supplies
+--------
+
+The block has one supply, VDD, and its ground VSS, with no power domains. The
+views are at 1.08, 1.20 and 1.32 V. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are
+joined to VDD inside the block.
+
+The top's grid has Metal1 rails, TopMetal1 straps running north, and TopMetal2
+straps running east over the whole block, which also land on the partitions'
+TopMetal1 supply pins. The map SRAMs get Metal5 straps of their own (see
+:doc:`floorplan`, "Power grid"). Both strap layers are 2.2 um wide at a
+75.6 um pitch for each net, and every strap is a supply pin. On TopMetal2 the
+VSS straps are centred at y = 13.6 + 75.6 k and the VDD straps at
+y = 51.4 + 75.6 k.
+
+TopMetal2 is the kit's top metal, so the SoC's grid cannot pass over the block
+and joins its straps at the block's edges instead, each strap continued on its
+own track:
+
+=====================================  ===========  ===========
+edge                                   VDD straps   VSS straps
+=====================================  ===========  ===========
+west (x = 0), every strap              48           48
+east (x = 3594.72), below the notch    29           29
+=====================================  ===========  ===========
+
+The 19 straps of each net above y = 2154.60 end at x = 1974.64, 2 um short of
+the notch, so they are fed from the west edge alone. Each VDD count includes
+one short strap in a plain channel, off the 75.6 um pitch (y = 2498.0 on the
+west edge and 1062.0 on the east). The TopMetal1 straps also end on the south
+edge (27 of each net, x = 12.5 to 2018.1) and on the north edge above the bend
+column (6 VDD and 5 VSS, x = 1562.3 to 1942.5), where the SoC can join them as
+well. A few rail and Metal5 ends on the west and east edges are also marked as
+supply pins. They are not feed points.
+
+Sign-off gives a static drop of 0.154% at the top (neman_corr-7) and 0.101% in
+the partition (corr_channel-8), against the specification's 2.0% and 1.0%, at
+the workload's 109.6 mW at the typical corner (neman_corr-7, with each partition
+counted at the 17.58 mW of its own run). Both analyses held the whole of each
+strap on the level's highest layer at the ideal supply, every TopMetal2 strap
+at the top and every TopMetal1 strap in the partition. The drop along those
+straps, up to 3.59 mm long at the top, is therefore in neither figure. It must
+be taken into the SoC's own analysis, with the block fed only where its grid
+actually joins.
+
+Clocks
+------
+
+The four clocks are asynchronous to each other, and no clock leaves the block.
+In ``shift`` every clock port runs at 25 MHz. The arrival figures are sign-off's
+mean arrival at the top's own registers of each clock (neman_corr-7).
+
+=========  ==========  =======================================  ============================  ======================
+clock      period      pin                                      tree                          mean arrival (ns)
+                                                                                              slow, typ, fast
+=========  ==========  =======================================  ============================  ======================
+core_clk   8.695 ns    south, Metal2, x = 1797.6                trunk, hub and six regional   3.897, 2.494, 1.714
+                                                                gates, then trees
+l1_clk     61.094 ns   notch west edge, Metal3, y = 2167.2      its own tree                  0.875, 0.557, 0.376
+l5_clk     24.437 ns   notch lower edge, Metal2, x = 1984.3     its own tree                  0.854, 0.544, 0.368
+host_clk   20.000 ns   south, Metal2, x = 877.4                 its own tree                  1.000, 0.634, 0.422
+=========  ==========  =======================================  ============================  ======================
+
+``core_clk`` runs north from its pin on a trunk of sg13g2_buf_16 to the clock
+hub at (1797.4, 1406.4), 1406 um away. The six regional gates sit in one row at
+the hub, and each channel gate drives a line of buffers to its partition's
+``clk`` pin. Trunk, lines and their padding come to 53 placed cells. ``make
+check-clock`` on neman_corr-7, at the slow corner with sign-off's extraction,
+measures:
+
+==========================================  ===================
+figure                                      ns
+==========================================  ===================
+gates' clock pins                           0.877 to 0.879
+partition ``clk`` pins                      2.163 to 2.302
+map SRAM clocks                             3.827 to 3.881
+top registers                               3.930 to 4.418
+insertion, latest leaf (in ``u_ch1``)       4.643, limit 5.1
+block skew                                  0.816, limit 0.8
+==========================================  ===================
+
+The navigation receiver's tree must be balanced to ours, because its aiding
+budget (0 to 4.3 ns) counts from the mean arrival at our ``core_clk``
+registers. Its launching registers should therefore be clocked 3.897 ns after
+our ``core_clk`` pin at the slow corner, 2.494 ns at typical and 1.714 ns at
+fast (neman_corr-7), and none of our leaves is later than the insertion of
+4.643 ns (neman_corr-7). Sign-off takes the register nearest that mean as the
+reference (``u_readout/low_word[11]$_DFFE_PN0P_/CLK`` in neman_corr-7), and the
+stand-alone SDC names a register's clock pin in the same way. Note that
+sign-off's mean lies 0.033 ns below the earliest top register of the clock
+report. The cause has not been traced, and the aiding budget follows
+sign-off's figure. These figures move with every routed run, so the SoC should
+take them from the clock report of the run it receives.
+
+The sample, register and map ports are timed from the clock at our pin, so
+``l1_clk``, ``l5_clk`` and ``host_clk`` need no balancing. Their senders must
+forward each clock with its data and match the two up to our pins.
+
+Port budgets
+------------
+
+The budgets in each mode are those of :doc:`constraints`, "Port budgets", as
+sign-off checked them on neman_corr-7. Every input was timed with an
+sg13g2_buf_4 as its driver and every output with a 10 fF load, in both modes.
+The SoC should drive each input with at least that strength over a short wire
+and place a buffer next to each output pin. The Liberty views give the real
+arcs for its own loads. Every functional port is registered at the pin, so no
+path runs through the block.
+
+Resets
+------
+
+Each clock has an active-low reset. A reset asserts asynchronously and is
+released through a two-stage synchroniser in its own domain, so its pin may be
+released at any time. Each must be held low for at least 250 ns, which covers
+three ``l1_clk`` edges for ``core_rst_n`` to clear the FIFOs' write sides and 29
+core cycles of synchronisers and pipelines. The length assumes that the clocks
+are running. The resets may be asserted in any order, alone or together, at any
+time. What each one clears is given in :doc:`spec`, "Clocks and resets".
+
+============  ========  ==========================================================
+reset         clock     after it
+============  ========  ==========================================================
+core_rst_n    core_clk  The channel configuration is cleared, since only this
+                        reset clears it, so the host writes it again. Both sample
+                        counts restart, so the receiver writes ``CAL_L1`` again.
+l1_rst_n      l1_clk    The L1 count restarts and sets ``STATUS.l1_restart``, so
+                        the receiver writes ``CAL_L1`` again.
+l5_rst_n      l5_clk    As ``l1_rst_n``, for L5.
+host_rst_n    host_clk  A register write in flight is performed at most once, so
+                        the host reads it back. The map stream restarts at a
+                        header.
+============  ========  ==========================================================
+
+While a domain is in reset its ports accept nothing (:doc:`spec`, "Clocks and
+resets"). The reset runs of the top testbench (``reset_domains``,
+``reset_min``, ``reset_cross_reg``, ``reset_cross_fifo``) pass in sign-off's
+bench and gate-level checks of neman_corr-7. With ``test_mode`` high, each
+reset pin reaches its flops directly, and the tester holds all four released
+while it shifts.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are static controls. The chip holds both low in
+functional operation. The tester holds both high in ``shift``, where every scan
+flop takes its scan data input, every clock gate is open (154 at the top, the
+six regional gates among them, and 65 in each partition) and every reset comes
+straight from its pin. These are the only two modes timed. A capture cycle,
+with ``scan_en`` low and ``test_mode`` high, has no constraints of its own.
+
+There are 23 chains, none crossing a clock domain. We traced each one from
+``scan_in`` through buffers and delay cells to ``scan_out`` on the routed
+databases, and the lengths agree with :doc:`spec`, "Scan".
+
+=========  ==============================  =========  ======  ================
+chains     flops                           clock      length  traced on
+=========  ==============================  =========  ======  ================
+0 to 15    chain j of ``u_ch<c>`` is       core_clk   1,250   corr_channel-8,
+           4 c + j                         (gated)            ports on
+                                                              neman_corr-7
+16 to 19   top, ``core_clk`` domain        core_clk   1,517   neman_corr-7
+20         top, ``l1_clk`` domain          l1_clk     120     neman_corr-7
+21         top, ``l5_clk`` domain          l5_clk     120     neman_corr-7
+22         top, ``host_clk`` domain        host_clk   180     neman_corr-7
+=========  ==============================  =========  ======  ================
+
+That makes 26,488 scan flops. A full load takes 1,517 shift cycles, or 60.7 us
+at 25 MHz. Each chain port has a buffer at its pin, and every head carries hold
+delay cells for tester data that changes at the clock edge (DR-14). ``make
+check-scan-shift`` passed on corr_channel-8 and on the top of neman_corr-6. It
+has not been run on neman_corr-7. ``make check-scan-paths`` passed on
+corr_channel-8 and neman_corr-7.
+
+Exceptions
+----------
+
+Every exception, with its reason and proof, is listed in :doc:`constraints`,
+"Exceptions". Rows 1 to 6 bound the crossings and the reset ports at 8.0 ns.
+Rows 7 to 9 lie outside a crossing and stay open (see below), and rows 11 to 13
+are the case analyses that set the two modes. An SoC timing run on the netlists
+and the extraction must read the stand-alone SDC of each mode, which carries
+all of them, or the crossings are timed as ordinary paths and fail. The Liberty
+views hold the crossings inside the model.
+
+Hand-off views
+--------------
+
+``make views`` (``handoff.mk``) writes both levels' views into
+``build/views/neman_corr/`` and ``build/views/corr_channel/`` from the routed
+databases and from sign-off's extraction of each level. The SoC needs both
+levels, because the top's netlist instantiates ``corr_channel`` four times.
+
+================================  ==================================================================
+file                              content
+================================  ==================================================================
+``LEVEL.gds``                     the final layout. The top's holds the partition and the map SRAMs.
+``LEVEL.lef``                     abstract with every used layer obstructed, and at the top the notch
+                                  cut out of the obstructions
+``LEVEL.v``                       netlist with every cell, as the layout and the extraction hold it
+``LEVEL_logic.v``                 netlist without fill, decap, tap, end cap and antenna cells
+``LEVEL_slow.lib``,               timing model at each corner (slow 1.08 V 125 C, typical 1.20 V
+``_typ.lib``, ``_fast.lib``       25 C, fast 1.32 V -40 C), one corner per session, without input
+                                  drivers
+``LEVEL_slow_1p08V_125C.spef``,   sign-off's extraction at each corner. The partition's applies to
+and at typ and fast               each ``u_ch<c>`` of the top.
+``LEVEL_func.sdc``,               stand-alone constraints of each mode, written by OpenSTA with every
+``LEVEL_shift.sdc``               mean-arrival reference resolved to a register's clock pin
+================================  ==================================================================
+
+The target reads each view back. It loads the abstract and the Liberty views in
+OpenROAD, links each netlist in OpenSTA with every loaded net annotated at
+every corner, and reads each SDC on the full netlist, which must give the same
+slack as the project's constraints. At the top it also compares the Liberty
+view with the netlist and extraction at a few arcs of each port group. ``make
+views-bad`` shows the constraint read-back failing on a misspelt port. Note
+that the kit's SRAM views have their fast corner at -55 C against the standard
+cells' -40 C.
+
+Open items and estimates
+------------------------
+
+The figures in these notes are from neman_corr-7 and corr_channel-8 unless
+another run is named. The partition passed every sign-off check on
+corr_channel-8. On neman_corr-7 the top passed 28 checks and failed two, so it
+is not signed off. The open items, from the README's status table and
+``signoff/pending``:
+
+=========================================  =============================================  ==================
+item                                       figure                                         run
+=========================================  =============================================  ==================
+hold at the top                            -0.012 ns at one endpoint                      neman_corr-7
+                                           (``u_map/write_overrun`` to
+                                           ``u_map/done_overrun``), fast corner,
+                                           ``func`` and ``shift``
+electrical at the top                      slew 2.637 ns at two pins (limit 2.507),       neman_corr-7
+                                           65.14 fF at one map SRAM ``DOUT`` (limit 64)
+block skew                                 0.816 ns (limit 0.8)                           neman_corr-7
+flat timing                                4 of 6 sessions pass, the same hold miss       neman_corr-7
+exceptions outside a crossing              rows 7 to 9 of :doc:`constraints`              neman_corr-7
+placed cells                               209,494 against about 83,500                   corr_channel-8,
+                                                                                          neman_corr-7
+partition port context                     not yet through a partition sign-off,          neman_corr-7
+                                           38 of 732 partition pins over it
+=========================================  =============================================  ==================
+
+Some checks have not been run on these databases or ran only in part:
+
+* The top's DRC ran the kit's main rules without the extra ones, and neither
+  level's DRC checked density. Neither GDS holds metal fill, since the fill step
+  of both runs left the routed database unchanged.
+* Idle power (8.3%) was measured on neman_corr-5 and the scan shift simulation
+  on neman_corr-6. Neither has been repeated on neman_corr-7.
+* Only ``func`` and ``shift`` are timed, so capture is not.
+
+Some figures rest on an estimate or a model:
+
+* Sign-off times the top with the partition as its Liberty view. Only ``make
+  check-flat-timing`` times the two netlists together with their extractions.
+* The top's power counts each partition at its own run's figure, and the
+  activity comes from a simulation without delays, so glitches are left out.
+* The static drop leaves out the drop along the highest strap layer, as
+  described under Supplies.
+* At the top, sign-off did not check antennas at the partitions' inputs, since
+  the partition's abstract gives no gate area. DRC and LVS at the top take the
+  partitions and the SRAMs as black boxes. The partition passed both on its
+  own on corr_channel-8, with the kit's extra DRC rules.

@@ -1,0 +1,38 @@
+Antennas across the partition edge
+==================================
+
+OpenROAD's abstract of the partition carries no antenna values, and the kit's
+``antenna.drc`` counts a gate as protected when only a higher metal joins it to
+a driver's diffusion. Both can hide a long top net into a partition pin or an
+SRAM input. We ran a stricter copy of the kit's deck on the final top GDS, made
+at run time from ``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc``
+(no copy is kept in the repository)::
+
+    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+        -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+    klayout -b -r strict.drc -rd input=6_final.gds -rd topcell=neman_corr -rd report=strict.lyrdb
+
+The copy counts no diode unless it sits on the gate's own net, and it checks
+cumulative ratios (Ant.b, Metal1 to TopMetal2) against 200. A ratio up to 220
+may stand. The run took 31 minutes on one core.
+
+neman_corr-7
+------------
+
+Ten gate areas were flagged, each on every layer from the one that first
+carries the long wire up to TopMetal2. They belong to five instances, two gates
+each, and the worst cumulative ratio is 203.4. Nothing is above 220.
+
+==============================================  ======================  =========
+instance                                        first flagged layer     ratio
+==============================================  ======================  =========
+``u_map/g_mem[7].u_map/u_macro`` (SRAM input)   Metal3                  203.4
+``u_map/g_mem[6].u_map/u_macro`` (SRAM input)   Metal5                  201.4
+``u_bcast/c0_l5_i[1]`` (sg13g2_sdfrbpq_1)       Metal2                  200.3
+``u_map/g_mem[0].u_map/u_macro`` (SRAM input)   Metal4                  200.2
+``u_regs/offset[79]`` (sg13g2_sdfrbpq_1)        Metal3                  200.2
+==============================================  ======================  =========
+
+The flagged SRAM gates lie under the macros' own input pins, and the ratio
+counts the top's wire into them. No fix was made, since every ratio is within
+220. The run has not yet been repeated on the final GDS of a later top.
