@@ -28,12 +28,15 @@ own-checks:
 	echo "own checks: all passed"
 
 # The partition is routed first; its sign-off then runs beside the top's flow,
-# which reads only its views. Each step is named when it fails.
+# which reads only its views. The partition's sign-off is called directly, so
+# that only the top's make judges the partition's stages (two makes renewing the
+# same stage hash at once broke a run). Each step is named when it fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory channel-final channel-views || failed="$$failed channel-flow"; \
 	mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory signoff-channel > build/signoff/corr_channel.log 2>&1 & channel=$$!; \
+	signoff run signoff/corr_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/corr_channel \
+		> build/signoff/corr_channel.log 2>&1 & channel=$$!; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	wait $$channel || failed="$$failed signoff-channel"; \
 	cat build/signoff/corr_channel.log; \

@@ -12,7 +12,10 @@ TOP_ECO_HOLD_MARGIN := 0.12
 ECO_SETUP_MARGIN := 0.05
 
 ECO_VARS_BASE = SPEF_CAP_SCALE="$(SPEF_CAP_SCALE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+# The partition sizes up its reset release as the top does (ECO_RECOVERY_SLACK):
+# with the top's 0.6 pF on rst_n its release reached the far flops through
+# single-strength fanout buffers.
+ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RECOVERY_SLACK=0.5
 
 # The top's round leaves out the resizer's design repair, sizes up the reset
 # release, buffers weak drivers from 90% of their limits, map SRAM outputs from

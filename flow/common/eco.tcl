@@ -46,9 +46,13 @@ if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
 # the mean clock arrival, at global route. Sign-off picks that register afresh
 # on the final layout, and after the top's balancing an aiding input read 0.12
 # ns less hold there than in the round (trial on neman_corr-7).
+# Port loads set after the extraction is read are timed wrongly until it is
+# read again: the partition's 0.6 pF on rst_n and scan_en went unseen, and
+# sign-off found -0.67 ns on their paths (corr_channel-9).
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+read_corner_spef $::env(RESULTS_DIR)/5_4_eco.spef
 
 # repair
 # Buffer removal and cloning stay off, so the round adds and resizes only. The
@@ -210,7 +214,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 # Reset release
 # repair_timing leaves recovery checks alone, and the top's core reset release
 # crosses the die through single-strength fanout buffers (-0.185 ns at the map
-# flops on neman_corr-6). At the top every such buffer on a release path with
+# flops on neman_corr-6). Every such buffer on a release path with
 # less than ECO_RECOVERY_SLACK (0.5 ns) becomes a sg13g2_buf_8. The round's view
 # of the clock nets it has just made carries no wire, so it reads those paths up
 # to 0.3 ns better than routed.
