@@ -12,10 +12,12 @@ TOP_ECO_HOLD_MARGIN := 0.12
 ECO_SETUP_MARGIN := 0.05
 
 ECO_VARS_BASE = SPEF_CAP_SCALE="$(SPEF_CAP_SCALE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-# The partition sizes up its reset release as the top does (ECO_RECOVERY_SLACK):
-# with the top's 0.6 pF on rst_n its release reached the far flops through
-# single-strength fanout buffers.
-ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RECOVERY_SLACK=0.5
+# The partition's round leaves out the resizer's design repair and sizes up its
+# reset release, as the top's does. With the top's 0.6 pF on rst_n and scan_en,
+# design repair in the round put single-strength fanout buffers on their trees,
+# which it read from wire load models: +0.20 ns on the release before the round,
+# -0.67 ns after it once routed (corr_channel-9).
+ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SKIP_REPAIR_DESIGN=1 ECO_RECOVERY_SLACK=0.5
 
 # The top's round leaves out the resizer's design repair, sizes up the reset
 # release, buffers weak drivers from 90% of their limits, map SRAM outputs from
