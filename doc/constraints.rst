@@ -121,11 +121,10 @@ hand-off views are written without the driver and the context
 ``write_timing_model`` would count the driver into every arc, and the views'
 tables span the loads and transitions anyway.
 
-Note that corr_channel-8 was signed off before this context was added (its
-record has 10 fF on every port), so the context has not yet been through a
-partition sign-off run. ``make check-partition-boundary`` holds the routed top
-to it. On neman_corr-7, which was routed before the context, that check finds
-38 of the 732 partition pins over it, with input transitions up to 1.47 ns
+corr_channel-9 is the first partition signed off with this context (SIGNOFF
+PASS). ``make check-partition-boundary`` holds the routed top to it. On
+neman_corr-7, which was routed before the context, that check found 38 of the
+732 partition pins over it, with input transitions up to 1.47 ns
 (``u_ch0/scan_en``).
 
 Derates

@@ -9,8 +9,9 @@ pads. Function, ports and registers are specified in :doc:`spec` and
 constraints in :doc:`constraints`.
 
 Every figure here comes from the routed top of run neman_corr-7 and the routed
-partition of run corr_channel-8, unless another run is named. The partition is
-signed off on corr_channel-8. The top is not signed off, and what is still open
+partition of run corr_channel-8, unless another run is named. The clock
+figures come from neman_corr-8. The partition is signed off on corr_channel-9
+(and was on corr_channel-8). The top is not signed off, and what is still open
 is listed at the end. Coordinates are in um, with the origin at the block's
 southwest corner and the block in R0.
 
@@ -221,26 +222,26 @@ host_clk   20.000 ns   south, Metal2, x = 877.4                 its own tree    
 hub at (1797.4, 1406.4), 1406 um away. The six regional gates sit in one row at
 the hub, and each channel gate drives a line of buffers to its partition's
 ``clk`` pin. Trunk, lines and their padding come to 53 placed cells. ``make
-check-clock`` on neman_corr-7, at the slow corner with sign-off's extraction,
+check-clock`` on neman_corr-8, at the slow corner with sign-off's extraction,
 measures:
 
 ==========================================  ===================
 figure                                      ns
 ==========================================  ===================
-gates' clock pins                           0.877 to 0.879
-partition ``clk`` pins                      2.163 to 2.302
-map SRAM clocks                             3.827 to 3.881
-top registers                               3.930 to 4.418
-insertion, latest leaf (in ``u_ch1``)       4.643, limit 5.1
-block skew                                  0.816, limit 0.8
+gates' clock pins                           0.894 at all six
+partition ``clk`` pins                      2.150 to 2.310
+map SRAM clocks                             4.015 to 4.177
+top registers                               3.991 to 4.454
+insertion, latest leaf (in ``u_ch1``)       4.629, limit 5.1
+block skew                                  0.638, limit 0.8
 ==========================================  ===================
 
 The navigation receiver's tree must be balanced to ours, because its aiding
 budget (0 to 4.3 ns) counts from the mean arrival at our ``core_clk``
 registers. Its launching registers should therefore be clocked 3.897 ns after
 our ``core_clk`` pin at the slow corner, 2.494 ns at typical and 1.714 ns at
-fast (neman_corr-7), and none of our leaves is later than the insertion of
-4.643 ns (neman_corr-7). Sign-off takes the register nearest that mean as the
+fast (neman_corr-7; neman_corr-8 gives a mean of 3.938 ns at slow), and none
+of our leaves is later than the insertion of 4.629 ns (neman_corr-8). Sign-off takes the register nearest that mean as the
 reference (``u_readout/low_word[11]$_DFFE_PN0P_/CLK`` in neman_corr-7), and the
 stand-alone SDC names a register's clock pin in the same way. Note that
 sign-off's mean lies 0.033 ns below the earliest top register of the clock

@@ -80,3 +80,23 @@ that brings more than 0.85 ns to a partition input at the driver, and
 input over 0.95 ns. On the channel alone the new context costs the input
 paths about 0.8 ns of setup, for example ``smp_l5_q[3]`` went from +2.69 ns to
 +1.72 ns with the routed corr_channel-8.
+
+neman_corr-8
+------------
+
+On the first top routed against the new context (neman_corr-8 with
+corr_channel-9) the check passes 729 of the 732 pins::
+
+    over u_ch1/smp_l5_apply[2] 1.019 ns against 0.950
+    over u_ch3/scan_out[0] 0.130 pF against 0.120
+    over u_ch3/scan_out[3] 0.131 pF against 0.120
+    FAIL partition_boundary: 3 of 732 partition pins over the partition's port context
+
+Output loads now reach 0.408 pF at most (``ctl_rdata``), and the slowest input
+group is ``smp_l5_apply`` at 1.019 ns, then ``ctl_wdata`` at 0.907 ns. The
+sign-off's electrical check passes at the top, where neman_corr-7 failed on
+``u_gates/_701_/B``. The repair round judged ``smp_l5_apply[2]`` under its
+0.75 ns threshold before routing. The two scan outputs of u_ch3 run to the
+top's chain tails further than the 0.12 pF allowed for. Both are open: the
+scan-output context is to grow to 0.2 pF, and the second repair round is to
+apply the partition-input step as the first does.

@@ -1,27 +1,27 @@
 name,figure,value
-corr_channel,cell_area_um2,735678
+corr_channel,cell_area_um2,741828
 corr_channel,core_area_um2,1.6151e+06
 corr_channel,die_area_um2,1.63688e+06
 corr_channel,excepted_endpoints,0
 corr_channel,exceptions,2
-corr_channel,hold_slack_ns,0.060185
+corr_channel,hold_slack_ns,0.072769
 corr_channel,period_ns,8.695
-corr_channel,power_mw,17.5844
-corr_channel,setup_slack_ns,0.037612
+corr_channel,power_mw,16.6169
+corr_channel,setup_slack_ns,0.115826
 corr_channel,synth_cells,37297
 corr_channel,timed_endpoints,35521
-corr_channel,wire_length_um,2.10581e+06
+corr_channel,wire_length_um,2.09376e+06
 neman_corr,bench_sample_rate_msps,57.288
-neman_corr,cell_area_um2,795500
+neman_corr,cell_area_um2,814618
 neman_corr,core_area_um2,1.29086e+07
 neman_corr,die_area_um2,1.2922e+07
-neman_corr,excepted_endpoints,14056
+neman_corr,excepted_endpoints,14024
 neman_corr,exceptions,20
-neman_corr,hold_slack_ns,-0.01235
+neman_corr,hold_slack_ns,0.107356
 neman_corr,max_delays_ns,8
 neman_corr,period_ns,8.695
-neman_corr,power_mw,109.571
-neman_corr,setup_slack_ns,0.389721
+neman_corr,power_mw,106.866
+neman_corr,setup_slack_ns,-0.063606
 neman_corr,synth_cells,27473
-neman_corr,timed_endpoints,40295
-neman_corr,wire_length_um,3.24576e+06
+neman_corr,timed_endpoints,40279
+neman_corr,wire_length_um,3.26585e+06

@@ -12,55 +12,83 @@ the flat top `neman_corr`.
 
 ![neman_corr routed](runs/neman_corr_routed.png)
 
-The picture is the routed top (run `neman_corr-7`): the L-shaped outline with
+The picture is the routed top (run `neman_corr-8`): the L-shaped outline with
 the front end's notch in the northeast, the four partitions in the two arms and
 the map SRAMs in facing rows in the southwest, with the top logic between them
 and up the bend column.
 
 ## Status
 
-The partition is **signed off**: `signoff run signoff/corr_channel.toml` on
-run `corr_channel-8` ends in SIGNOFF PASS (28 checks, DRC with the kit's extra
-rules and LVS among them). The top is **not signed off**. On run `neman_corr-7`
-it passes 28 checks, DRC (main rules), LVS, crossings, clocks and levels among
-them, and fails slack by one hold endpoint (-0.012 ns) and electrical on three
-pins. Figures come from those runs, built from commit `a1f0934` with the
-flow's repair round as changed in the commit that records them
-(`runs/runs.csv`, `runs/signoff.csv`, `runs/eco_closure.rst`).
+The partition is **signed off**: on run `corr_channel-9`, built by
+`make signoff` in a fresh clone with an empty build folder (its third
+invocation there, each after a fix; `runs/signoff_runs.rst`), `signoff run signoff/corr_channel.toml`
+ends in SIGNOFF PASS (28 checks, DRC with the kit's extra rules and LVS among
+them). It is the first partition signed off with the port context that the top
+gives it (0.5 pF on outputs, 0.6 pF on inputs, a sg13g2_buf_8 at every output).
+The top is **not signed off**: on run `neman_corr-8`, from the same
+`make signoff`, it passes 28 checks (hold, electrical, clocks, crossings,
+levels, DRC with the main rules and LVS among them) and fails slack on setup
+by 0.064 ns at two endpoints. Figures come from the run record
+`runs/signoff_runs.rst`, at commit `0fc0c7a`, and from `runs/signoff.csv`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clock, channel | 115 MHz (8.695 ns) | setup +0.038 ns, hold +0.060 ns, both modes and all corners | corr_channel-8 | met |
-| clock, top | 8.695 ns | setup +0.390 ns; hold -0.012 ns at one endpoint (fast, both modes) | neman_corr-7 | open |
-| electrical, top | Liberty limits | 2 slew pins (2.637 ns), 1 SRAM pin at 65.1 fF | neman_corr-7 | open |
-| timing at placement | within 5% (-0.43 ns) | channel +0.086 ns, top -0.054 ns | corr_channel-4, neman_corr-3 | met |
-| placed cells | about 83,500 | 4 x 42,587 + 39,146 = 209,494 at the minimum `LAGS` of 24 | corr_channel-8, neman_corr-7 | missed |
-| partition utilisation | 52% | 51.68% | corr_channel-8 | met |
-| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm | corr_channel-8 | grown |
-| outline side S | about 2.92 mm | 3.595 mm | neman_corr-7 | grown |
-| channels between partitions | at most 40 um | 37.8 um | neman_corr-7 | met |
-| flat timing | no negative slack, every corner and mode | 4 of 6 sessions pass; hold -0.012 ns at fast in func and shift | neman_corr-7 | open |
-| insertion | at most 5.1 ns | 4.643 ns | neman_corr-7 | met |
-| skew, block and partition | 0.8 ns, 0.5 ns | 0.816 ns (0.708 on neman_corr-6), 0.413 ns | neman_corr-7 | open, met |
-| regional gate spread | 150 ps | 1 ps | neman_corr-7 | met |
-| idle power | at most 18% of the workload's | 8.3% | neman_corr-5 (not rerun) | met |
-| sample latency | equal, at most 6 cycles | 4 cycles in every channel and band | RTL | met |
-| IR drop | 1.0% partition, 2.0% top | 0.101% partition, 0.154% top | both | met |
+| clock, channel | 115 MHz (8.695 ns) | setup +0.116 ns, hold +0.073 ns, both modes and all corners | corr_channel-9 | met |
+| clock, top | 8.695 ns | setup -0.064 ns at 2 of 13,856 endpoints (func, slow); hold +0.107 ns; shift setup +1.738 ns | neman_corr-8 | open |
+| electrical, top | Liberty limits | no slew, capacitance or fanout miss | neman_corr-8 | met |
+| partition boundary | the partition's port context | 729 of 732 pins within it; 1 input at 1.019 ns against 0.95, 2 scan outputs at 0.13 pF against 0.12 | neman_corr-8 | open |
+| flat timing | no negative slack, every corner and mode | func slow setup -0.064 ns, hold +0.280 ns | neman_corr-8 with corr_channel-9 | open |
+| insertion | at most 5.1 ns | 4.629 ns | neman_corr-8 | met |
+| skew, block and partition | 0.8 ns, 0.5 ns | 0.638 ns, 0.374 ns | neman_corr-8, corr_channel-9 | met |
+| regional gate spread | 150 ps | 0 ps (0.894 ns at all six) | neman_corr-8 | met |
 | DRC, LVS | kit decks, no waiver | clean at both levels; top without the extra rules | both | met |
+| scan chains | 4 per partition, 4 + 3 at the top | 23 chains, 26,488 flops traced; path proof passes | own checks, neman_corr-8 | met |
+| placed cells | about 83,500 | 4 x 42,462 + 40,198 = 210,046 at the minimum `LAGS` of 24 | corr_channel-9, neman_corr-8 | missed |
+| partition utilisation | 52% | 52.06% | corr_channel-9 | met |
+| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm (1,636,879 um2, goal at most 1,637,000) | corr_channel-9 | grown, goal met |
+| outline side S | about 2.92 mm | 3.595 mm | neman_corr-8 | grown |
+| sample latency | equal, at most 6 cycles | 4 cycles in every channel and band | RTL | met |
+| IR drop | 1.0% partition, 2.0% top | 0.098% partition, 0.193% top | both | met |
 | sample rate, workload | at least 57.25 MS/s | 57.288 MS/s | `neman_corr_tb +test=workload` | met |
-| benches, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass at both levels: top 98.3% lines, 27 of 30 | signoff | met |
-| scan chains | 4 per partition, 4 + 3 at the top | 23 chains; shift simulation passes (neman_corr-6), path proof passes | own checks | met |
+| benches, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass at both levels | signoff | met |
 
 The placed-cell target cannot be reached with this datapath. Each channel
 holds 96 accumulators of 24 bits, and without a full-adder cell in the library
-each one maps to about 150 cells plus its flops, so the lag banks alone are
-about 17,000 cells at `LAGS` = 24. `LAGS` is therefore at its lowest accepted
-value, which is the value nearest the target.
+each one maps to 160 cells plus its 24 flops, so the lag banks alone are
+18,270 cells a channel at `LAGS` = 24. The corrected size is derived unit by
+unit in `doc/floorplan.rst` (176,661 synthesised cells against the plan's
+83,500). `LAGS` is therefore at its lowest accepted value, which is the value
+nearest the target.
 
-What is open stands in `signoff/pending`, one row each with its figure: the
-top's one hold endpoint and three electrical pins, the block skew of 0.816 ns,
-flat timing's matching hold miss and the placed-cell count. The top's DRC ran
-the kit's main rules only, as a release does above 10,000 cells.
+What is open stands in `signoff/pending`, one row each with its figure and
+reason: the top's setup miss and flat timing's matching one, three partition
+pins over their port context, the scan exceptions outside a crossing, and the
+placed-cell count. The top's DRC ran the kit's main rules only, as a release
+does above 10,000 cells. Of the own checks on neman_corr-8 and corr_channel-9, scan
+shift through every chain of both levels, four-state reset, sample latency,
+idle power (9.3% of the workload's), utilisation, channel widths, partition
+placement, scan paths, clock and the trunk report pass, and each failed on its
+bad input. Flat timing and the boundary check fail on the rows above. The own
+checks were run by `make` targets in the same build as the sign-off, beside it,
+since `make signoff`'s own serial pass of them was not waited for
+(`runs/signoff_runs.rst`).
+
+Known weaknesses, not yet acted on:
+- Synthesis merged the per-channel copies of the broadcast register (c1) in
+  `sample_bcast`, since they load the same values, so one register drives all
+  four partitions' sample inputs where the plan has one copy beside each
+  partition. Timing and the boundary check pass, with the repair round's
+  buffers on those nets. It also merged `est_en` into `maps_en`, so the
+  estimator's gate shares the maps' enable register.
+- The top's second repair round repeats the legalise-and-route part of
+  `flow/common/eco.tcl` (`flow/neman_corr/eco_rounds.tcl`), since changing that
+  file would have rebuilt the partition; they are to be merged at the next
+  full run.
+- The stricter antenna deck was run on neman_corr-7 only (`runs/antenna_strict.rst`).
+- The trunk report (`make trunk-report`) reads the partitions' trees from their
+  views with an ideal clock edge, while `make check-clock` drives `clk` through
+  the specification's sg13g2_buf_4, so the two read block skew about 0.05 ns
+  apart.
 
 ## Layout of the repository
 
@@ -100,16 +128,21 @@ the synthesised top.
 | `make channel-views` | the partition's abstract, Liberty views (one session a corner) and GDS for the top |
 | `make top-final` | the top from RTL and the channel's views to GDS (`top-route`, `top-eco` and the like stop earlier) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then every own check and its bad-input run |
-| `make check-NAME` | one own check: `four-state`, `sample-latency`, `scan-shift`, `scan-paths`, `clock`, `utilisation`, `channel-widths`, `partition-placement`, `idle-power`, `flat-timing` |
+| `make check-NAME` | one own check: `four-state`, `sample-latency`, `scan-shift`, `scan-paths`, `clock`, `utilisation`, `channel-widths`, `partition-placement`, `partition-boundary`, `idle-power`, `flat-timing` |
+| `make trunk-report` | the core_clk trunk at slow and fast: gate pins, enable slack in both modes, each region's leaves |
+| `make views` | hand-off views of both levels from the signed-off databases, each read back (`handoff.mk`) |
 | `make ci` | the checks above |
 
 Stages redo when the content of their inputs changes. `build/` holds every
 result and is not committed. The `eco` stage of each level repairs the routed
-database from its extraction and routes it again (`flow/common/eco.tcl`).
+database from its extraction and routes it again (`flow/common/eco.tcl`); the
+top repairs hold and setup a second time on its routed result
+(`flow/neman_corr/eco_rounds.tcl`). `make signoff` runs the partition's
+sign-off beside the top's flow and took about 2 h 40 min of its last invocation on 15 cores (`runs/signoff_runs.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at commit `c7a9a98`, the last change to `rtl/`. Every run
-since then (corr_channel-7 and -8, neman_corr-5 to -7) is built from it. From
+since then (corr_channel-7 to -9, neman_corr-5 to -8) is built from it. From
 here on an RTL change needs a reason from a report, a review or a failing test,
 and the commit that makes it names that reason.
