@@ -18,14 +18,34 @@ signoff-channel: channel-final channel-views
 signoff-top: top-final
 	signoff run signoff/neman_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/neman_corr
 
-# Each own check, then its run on a bad input, which must fail
+# Each own check, then its run on a bad input, which must fail. The checks
+# run OWN_CHECK_JOBS at a time, each in its own folder, the bad-input runs after
+# every check (some write beside the check's own log). Each leaves a log and a
+# pass or fail mark in $(OWN_STATUS); a check with neither fails.
+OWN_CHECK_JOBS ?= 3
+CHECKS_WORK ?= build/checks
+OWN_STATUS = $(CHECKS_WORK)/status
 own-checks:
+	@rm -rf $(OWN_STATUS); mkdir -p $(OWN_STATUS)
+	-@$(MAKE) --no-print-directory -k -j$(OWN_CHECK_JOBS) $(addprefix own-run-,$(OWN_CHECKS))
+	-@$(MAKE) --no-print-directory -k -j$(OWN_CHECK_JOBS) $(addprefix own-run-,$(OWN_CHECKS_BAD))
 	@failed=""; \
 	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		echo "=== $$check"; tail -n 15 $(OWN_STATUS)/$$check.log 2>/dev/null || true; \
+		if [ -f $(OWN_STATUS)/$$check.pass ] && [ ! -f $(OWN_STATUS)/$$check.fail ]; then \
+			echo "own check $$check: pass"; \
+		else \
+			echo "own check $$check: FAIL"; failed="$$failed $$check"; \
+		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
+
+# own-run-NAME is no file and cannot be phony (make skips pattern rules for
+# phony targets), so it runs each time
+own-run-%:
+	@if $(MAKE) --no-print-directory $* > $(OWN_STATUS)/$*.log 2>&1; then \
+		touch $(OWN_STATUS)/$*.pass; else touch $(OWN_STATUS)/$*.fail; fi
 
 # The partition is routed first; its sign-off then runs beside the top's flow,
 # which reads only its views. The partition's sign-off is called directly, so

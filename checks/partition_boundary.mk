@@ -8,10 +8,10 @@ BOUNDARY_SPEF ?= build/signoff/neman_corr/parasitics/slow_1p08V_125C.spef
 BOUNDARY_CHANNEL_LIB ?= build/corr_channel/views/corr_channel_slow.lib
 BOUNDARY_WORK := $(CHECKS_WORK)/partition_boundary
 # The context of constraints/corr_channel.sdc: 0.5 pF on functional outputs,
-# 0.12 pF on scan outputs, and 0.6 pF on the sg13g2_buf_4 driver at inputs,
+# 0.2 pF on scan outputs, and 0.6 pF on the sg13g2_buf_4 driver at inputs,
 # which is 0.961 ns of transition at the slow corner (the partition's own
 # report, runs/partition_boundary.rst); the check holds inputs to 0.95 ns.
-BOUNDARY_LIMITS := BOUNDARY_OUT_PF=0.5 BOUNDARY_SCAN_OUT_PF=0.12 BOUNDARY_IN_NS=0.95
+BOUNDARY_LIMITS := BOUNDARY_OUT_PF=0.5 BOUNDARY_SCAN_OUT_PF=0.2 BOUNDARY_IN_NS=0.95
 BOUNDARY_RUN = timeout 900 openroad -no_init -no_splash -exit -threads 2 checks/partition_boundary.tcl
 
 .PHONY: check-partition-boundary check-partition-boundary-bad

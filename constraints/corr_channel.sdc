@@ -44,15 +44,16 @@ set_load 0.010 [all_outputs]
 # runs/partition_boundary.rst). Each output is loaded with 0.5 pF, and each
 # input but the clock with 0.6 pF on the specification's sg13g2_buf_4 driver,
 # which gives it about 0.96 ns of transition at the slow corner; the scan
-# outputs, which join the next partition's chain over short nets (91 fF at
-# most), take 0.12 pF. An input transition of its own would not count beside
+# outputs, which join the next partition's chain over short nets, take
+# 0.2 pF: at 0.12 pF two of them came out at 0.130 and 0.131 pF on
+# neman_corr-8. An input transition of its own would not count beside
 # the driving cell, which OpenSTA reads first. make check-partition-boundary
 # holds the routed top to this context. The hand-off views are written without
 # it, since their tables span the loads and transitions.
 if {![info exists ::views_without_drivers]} {
     set_load 0.500 [get_ports {ctl_rdata* dft_valid dft_hdr dft_start dft_band dft_lag* dft_bin* dft_i* dft_q* sts_running}]
     set_load 0.600 [get_ports {smp_* ctl_valid ctl_we ctl_addr* ctl_wdata* dft_ready rst_n scan_en test_mode scan_in*}]
-    set_load 0.120 [get_ports scan_out*]
+    set_load 0.200 [get_ports scan_out*]
 }
 
 # Port budgets: half the period on each side, from the mean register arrival

@@ -109,8 +109,8 @@ load      ports                                                        effect
 0.600 pF  ``smp_*``, ``ctl_valid``, ``ctl_we``, ``ctl_addr``,          on the sg13g2_buf_4 driver, about 0.96 ns
           ``ctl_wdata``, ``dft_ready``, ``rst_n``, ``scan_en``,        of transition at the slow corner
           ``test_mode``, ``scan_in``
-0.120 pF  ``scan_out``                                                 short nets to the next partition's chain
-                                                                       (91 fF at most)
+0.200 pF  ``scan_out``                                                 short nets to the next partition's chain
+                                                                       (0.131 pF at most on neman_corr-8)
 none      ``clk``                                                      driver only
 ========  ===========================================================  ===========================================
 

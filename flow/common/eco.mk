@@ -28,6 +28,12 @@ ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SKIP_REPAIR_D
 # against the 0.95 ns the boundary check allows, so the round starts at 0.75 ns.
 # Its hold margin is larger: neman_corr-7 came out at -0.012 ns after a round
 # at 0.08 ns, where the clock nets the round had just padded carried no
-# extraction.
+# extraction. For the same reason it runs a second round on its routed,
+# extracted result (ECO_ROUNDS = 2). Hold buffers stay off paths with less than
+# 0.25 ns of setup slack: on neman_corr-8 the second round read +0.111 ns of
+# setup behind its own hold buffer, which sign-off read at -0.064 ns once that
+# buffer's nets were routed, 0.175 ns apart.
+TOP_ECO_HOLD_SETUP_MARGIN := 0.25
 TOP_ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SKIP_REPAIR_DESIGN=1 \
-	ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9 ECO_MACRO_CAP=0.0576 ECO_PARTITION_SLEW=0.75
+	ECO_RECOVERY_SLACK=0.5 ECO_LIMIT_SCALE=0.9 ECO_MACRO_CAP=0.0576 ECO_PARTITION_SLEW=0.75 \
+	ECO_ROUNDS=2 ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_HOLD_SETUP_MARGIN)

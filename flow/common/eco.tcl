@@ -2,7 +2,8 @@
 # The flow repairs at global route from its estimates, which read some long nets
 # well short of their routed slew and load, and the hold it sees on port paths
 # some 50 ps better than sign-off. One round here repairs from the extraction
-# and moves only new and resized cells.
+# and moves only new and resized cells. With ECO_ROUNDS = 2 (the top) the
+# routed result is extracted again and a second round repairs from that.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -16,19 +17,27 @@ proc eco_figures {label} {
         [sta::max_capacitance_violation_count]]
 }
 
-# extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# Extraction of the routed database, read at each corner
 source $::env(FLOW_COMMON)/parasitics.tcl
-read_corner_spef $::env(RESULTS_DIR)/5_4_eco.spef
-eco_figures before
-
-# cells as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+define_process_corner -ext_model_index 0 X
+proc eco_extract {spef label} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_corner_spef $spef
+    eco_figures $label
 }
+
+# Each cell's master and location, to tell new, resized and moved cells later
+proc eco_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+eco_extract $::env(RESULTS_DIR)/5_4_eco.spef before
+set before [eco_snapshot]
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
@@ -49,10 +58,13 @@ if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
 # Port loads set after the extraction is read are timed wrongly until it is
 # read again: the partition's 0.6 pF on rst_n and scan_en went unseen, and
 # sign-off found -0.67 ns on their paths (corr_channel-9).
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-read_corner_spef $::env(RESULTS_DIR)/5_4_eco.spef
+proc eco_constraints {spef} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+    read_corner_spef $spef
+}
+eco_constraints $::env(RESULTS_DIR)/5_4_eco.spef
 
 # repair
 # Buffer removal and cloning stay off, so the round adds and resizes only. The
@@ -139,10 +151,13 @@ if {[env_var_exists_and_non_empty ECO_MACRO_CAP]} {
 # to its pins from single-strength top drivers. Each top net whose transition at
 # a partition input exceeds ECO_PARTITION_SLEW (ns) gets the strong buffer at
 # its driver.
-set far [dict create]
-if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
+# It returns the nets from a strong driver (which get their buffer halfway) and
+# adds the others to the dict that over_var names.
+proc eco_partition_inputs {over_var} {
+    upvar $over_var over
+    set far [dict create]
     set partition_nets 0
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $::env(PARTITION_CELL)} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -154,7 +169,8 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
                 error "eco: partition pin $name not found"
             }
             set slew [get_property $pin slew_max]
-            if {$slew > $::env(ECO_PARTITION_SLEW) && ![dict exists $over [$net getName]]} {
+            if {$slew > $::env(ECO_PARTITION_SLEW) && ![dict exists $over [$net getName]]
+                    && ![dict exists $far [$net getName]]} {
                 set driver [$net getFirstOutput]
                 if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
                     dict set far [$net getName] $net
@@ -166,50 +182,79 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
         }
     }
     utl::info FLW 969 "eco: $partition_nets top nets over $::env(ECO_PARTITION_SLEW) ns at a partition input, [dict size $far] of them from a strong driver"
+    return $far
+}
+set far [dict create]
+if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
+    set far [eco_partition_inputs over]
 }
 
-set buffered 0
-dict for {name net} $over {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
-        utl::warn FLW 963 "eco: $name is over a limit and has no cell driver or is a clock"
-        continue
+# Each net of over gets a strong buffer at its driver, which then takes the
+# whole net.
+proc eco_buffer_at_driver {over prefix} {
+    set buffered 0
+    dict for {name net} $over {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            utl::warn FLW 963 "eco: $name is over a limit and has no cell driver or is a clock"
+            continue
+        }
+        set box [$driver getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        incr buffered
+        insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location -buffer_name ${prefix}_$buffered
     }
-    set box [$driver getBBox]
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    incr buffered
-    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location -buffer_name eco_drive_$buffered
+    utl::info FLW 964 "eco: [dict size $over] nets over a limit, $buffered buffered at the driver"
 }
-utl::info FLW 964 "eco: [dict size $over] nets over a limit after repair, $buffered buffered at the driver"
 
 # A net that is slow from a strong driver is slow by its wire: its buffer goes
 # halfway between the driver and its loads.
-dict for {name net} $far {
-    set driver [$net getFirstOutput]
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set sum_x 0.0
-    set sum_y 0.0
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set box [$iterm getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr loads
+proc eco_buffer_halfway {far prefix} {
+    set buffered 0
+    dict for {name net} $far {
+        set driver [$net getFirstOutput]
+        set box [$driver getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set box [$iterm getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr loads
+        }
+        set location [list [ord::dbu_to_microns [expr {round(($x + $sum_x / $loads) / 2)}]] \
+            [ord::dbu_to_microns [expr {round(($y + $sum_y / $loads) / 2)}]]]
+        incr buffered
+        insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location -buffer_name ${prefix}_$buffered
     }
-    set location [list [ord::dbu_to_microns [expr {round(($x + $sum_x / $loads) / 2)}]] \
-        [ord::dbu_to_microns [expr {round(($y + $sum_y / $loads) / 2)}]]]
-    incr buffered
-    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location -buffer_name eco_drive_$buffered
+    utl::info FLW 970 "eco: $buffered nets buffered halfway to their loads"
 }
-utl::info FLW 970 "eco: [dict size $far] nets buffered halfway to their loads"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
-    -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
-    -match_cell_footprint -verbose
+
+eco_buffer_at_driver $over eco_drive
+eco_buffer_halfway $far eco_half
+
+# Hold, then setup
+# The round reads its own new nets without wire. On neman_corr-8 a hold buffer
+# of 0.63 ns that the second round put on a net shared with the readout's select
+# logic left +0.111 ns of setup in the round and -0.064 ns at sign-off. Hold
+# buffers are therefore kept off paths with less setup slack than
+# ECO_HOLD_SETUP_MARGIN (ns), where that is set.
+proc eco_repair_timing {} {
+    set hold_args [list -hold_margin $::env(ECO_HOLD_MARGIN)]
+    if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
+        lappend hold_args -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+    }
+    repair_timing -hold {*}$hold_args -skip_buffer_removal -skip_gate_cloning \
+        -match_cell_footprint -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
+        -match_cell_footprint -verbose
+}
+eco_repair_timing
 
 # Reset release
 # repair_timing leaves recovery checks alone, and the top's core reset release
@@ -237,57 +282,92 @@ if {[env_var_exists_and_non_empty ECO_RECOVERY_SLACK]} {
 eco_figures repaired
 
 # Legalise new and resized cells only
-set moved {}
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+proc eco_legalise {before} {
+    set moved 0
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        } else {
+            incr moved
         }
-    } else {
-        lappend moved $inst
     }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    return $moved
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
 
 # Every signal wire goes and the router takes the nets again from their guides,
 # which the incremental global route renews for the touched nets. The router
 # cannot read back the jogs it left at pins off the track grid (the SRAMs' and
 # the ports', DRT-1010), so a partial reroute stopped on untouched nets.
-set destroyed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# Detailed routing then runs as the flow's route step runs it.
+proc eco_route {label moved stem} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    utl::info FLW 961 "eco $label: $moved cells new, resized or moved, $destroyed nets to route again"
+    global_route -end_incremental
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route {*}$route_args -verbose 1
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args -verbose 1
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+    if {![design_is_routed]} {
+        error "eco $label: design has unrouted nets"
     }
 }
-utl::info FLW 961 "eco: [llength $moved] cells new, resized or moved, $destroyed nets to route again"
 
-global_route -end_incremental
+eco_route round [eco_legalise $before] 5_4_eco
 
-# detailed routing, as the flow's route step runs it
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    error "eco: design has unrouted nets"
+# Second round (ECO_ROUNDS = 2, the top)
+# The first round reads the clock nets it pads, and the cells it adds, without
+# their wires. In a trial on neman_corr-7 an aiding input whose capture leaf had
+# been padded came out at -0.018 ns of hold at the fast corner after a round at
+# 0.12 ns. So the routed result is extracted again, and partition inputs, hold
+# and setup are repaired a second time with every clock net routed.
+if {[env_var_equals ECO_ROUNDS 2]} {
+    eco_extract $::env(RESULTS_DIR)/5_4_eco2.spef "second round extracted"
+    eco_constraints $::env(RESULTS_DIR)/5_4_eco2.spef
+    eco_figures "second round before"
+    set before [eco_snapshot]
+    global_route -start_incremental
+    if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
+        set over [dict create]
+        set far [eco_partition_inputs over]
+        eco_buffer_at_driver $over eco2_drive
+        eco_buffer_halfway $far eco2_half
+    }
+    eco_repair_timing
+    eco_figures "second round repaired"
+    eco_route "second round" [eco_legalise $before] 5_4_eco2
+
+    # The routed result read once more, for the record: the round cannot see
+    # its own new wires until they are extracted.
+    eco_extract $::env(RESULTS_DIR)/5_4_eco3.spef "second round extracted"
+    eco_constraints $::env(RESULTS_DIR)/5_4_eco3.spef
+    eco_figures "second round routed"
 }
 
 filler_placement $::env(FILL_CELLS)

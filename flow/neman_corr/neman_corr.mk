@@ -29,8 +29,7 @@ TOP_PLACE_IN := $(TOP_SETTINGS) flow/common/scan.tcl flow/common/resize.tcl flow
 TOP_CTS_IN := $(TOP_SETTINGS) $(TOP_VIEWS) flow/neman_corr/trunk.tcl flow/neman_corr/balance.tcl flow/neman_corr/clock.tcl
 TOP_GRT_IN := $(TOP_SETTINGS) flow/common/route.tcl flow/common/macros.tcl flow/neman_corr/antenna.tcl
 TOP_ROUTE_IN := $(TOP_SETTINGS)
-TOP_ECO_IN := $(TOP_SETTINGS) flow/common/eco.tcl flow/common/eco.mk flow/common/parasitics.tcl flow/neman_corr/balance.tcl flow/neman_corr/eco_clock.tcl \
-	flow/neman_corr/eco_rounds.tcl
+TOP_ECO_IN := $(TOP_SETTINGS) flow/common/eco.tcl flow/common/eco.mk flow/common/parasitics.tcl flow/neman_corr/balance.tcl flow/neman_corr/eco_clock.tcl
 TOP_FINAL_IN := $(TOP_SETTINGS)
 
 $(eval $(call orfs_stage,neman_corr,synth,,$(TOP_SYNTH_IN),do-yosys-canonicalize do-yosys do-1_synth))
@@ -39,7 +38,7 @@ $(eval $(call orfs_stage,neman_corr,place,floorplan,$(TOP_PLACE_IN),do-place))
 $(eval $(call orfs_stage,neman_corr,cts,place,$(TOP_CTS_IN),do-cts))
 $(eval $(call orfs_stage,neman_corr,grt,cts,$(TOP_GRT_IN),do-5_1_grt))
 $(eval $(call orfs_stage,neman_corr,route,grt,$(TOP_ROUTE_IN),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call orfs_stage,neman_corr,eco,route,$(TOP_ECO_IN),run RUN_SCRIPT=$(TOP_ROOT)/flow/neman_corr/eco_rounds.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_VARS)))
+$(eval $(call orfs_stage,neman_corr,eco,route,$(TOP_ECO_IN),run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_VARS)))
 $(eval $(call orfs_stage,neman_corr,final,eco,$(TOP_FINAL_IN),do-finish do-gds))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-figures top-image top-clean

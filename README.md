@@ -80,10 +80,6 @@ Known weaknesses, not yet acted on:
   partition. Timing and the boundary check pass, with the repair round's
   buffers on those nets. It also merged `est_en` into `maps_en`, so the
   estimator's gate shares the maps' enable register.
-- The top's second repair round repeats the legalise-and-route part of
-  `flow/common/eco.tcl` (`flow/neman_corr/eco_rounds.tcl`), since changing that
-  file would have rebuilt the partition; they are to be merged at the next
-  full run.
 - The stricter antenna deck was run on neman_corr-7 only (`runs/antenna_strict.rst`).
 - The trunk report (`make trunk-report`) reads the partitions' trees from their
   views with an ideal clock edge, while `make check-clock` drives `clk` through
@@ -136,8 +132,8 @@ the synthesised top.
 Stages redo when the content of their inputs changes. `build/` holds every
 result and is not committed. The `eco` stage of each level repairs the routed
 database from its extraction and routes it again (`flow/common/eco.tcl`); the
-top repairs hold and setup a second time on its routed result
-(`flow/neman_corr/eco_rounds.tcl`). `make signoff` runs the partition's
+top runs a second round of the same script on its routed result
+(`ECO_ROUNDS = 2`). `make signoff` runs the partition's
 sign-off beside the top's flow and took about 2 h 40 min of its last invocation on 15 cores (`runs/signoff_runs.rst`).
 
 ## RTL freeze
