@@ -5,6 +5,9 @@ CHANNEL_FLOW := $(NEMAN_ROOT)/flow/corr_channel
 
 export DESIGN_NAME = corr_channel
 export DESIGN_NICKNAME = corr_channel
+# Thread count pinned, so that a run repeats on any machine; the partition's
+# flow runs alone ahead of the top's (8)
+export NUM_CORES = 12
 
 # Sources
 CHANNEL_RTL ?= $(sort $(wildcard $(NEMAN_ROOT)/rtl/channel/*.sv))
