@@ -1,4 +1,5 @@
-# Scan heads, tails and enables behind the functional-mode scan exceptions
+# Scan heads, tails and enables: the chains' structure, and the scan enables that
+# the aiding inputs' shift-mode bound rests on
 
 # Buffer-like cells pass a net on unchanged, through A to X. Antenna diodes
 # only load a net and are passed over.

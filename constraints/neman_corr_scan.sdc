@@ -11,9 +11,10 @@ for {set chain 0} {$chain < 20} {incr chain} {
 lappend chain_clock l1_clk l5_clk host_clk
 
 # chain heads and tails
-# Each side gets 40% of the chain clock's period. In shift the budget counts from the
-# clock at the pin. In functional mode the chains do not shift, and the ports keep the
-# same share from the mean register arrival, like the other internal-facing ports.
+# In shift each side gets 40% of the chain clock's period, from the clock at the pin.
+# In functional mode the chains do not shift, and the ports are timed from the mean
+# register arrival, like the other internal-facing ports: the tails with 40% of the
+# period, the heads with 10% of core_clk's. Neither has an exception.
 for {set chain 0} {$chain < 23} {incr chain} {
     set clock [lindex $chain_clock $chain]
     set head [get_ports "scan_in\[$chain\]"]
@@ -29,25 +30,14 @@ for {set chain 0} {$chain < 23} {incr chain} {
         set_output_delay {*}$outside -max $budget $tail
         set_output_delay {*}$outside -min 0.0 $tail
 
-        # With scan_en low a tail only mirrors its last flop and nothing outside
-        # samples it, so setup to the tails is not timed in functional mode. The
-        # partitions' tails sit behind about 4 ns of tree and could not meet a
-        # one-cycle budget. Hold stays timed. make check-scan-paths shows on the
-        # routed netlists that each tail is driven by one scan flop alone.
-        set_false_path -setup -to $tail
-
         if {$mode_given} {
-            set_input_delay {*}$outside -max $budget $head
+            # The heads carry the padding that shift hold needs (about 4.6 ns,
+            # from the clock at the pin against the tree), so their functional
+            # budget is 10% of core_clk's period on every chain. At 20% five heads
+            # missed by up to 0.39 ns (trial on neman_corr-9).
+            set head_budget [expr {0.1 * $period(core_clk)}]
+            set_input_delay {*}$outside -max $head_budget $head
             set_input_delay {*}$outside -min 0.0 $head
-            # With scan_en low a head reaches only the scan data input of its chain's
-            # first flop, which the scan mux does not select, so no functional path
-            # starts there and setup from the heads is not timed in functional mode.
-            # The head carries the padding that shift hold needs (about 4 ns, from the
-            # clock at the pin against the tree), which a one-cycle budget from the mean
-            # arrival cannot also hold. Hold stays timed. make check-scan-paths shows on
-            # the routed netlists that each head reaches scan data inputs alone and that
-            # every scan mux's enable comes from scan_en.
-            set_false_path -setup -from $head
         } else {
             # The flow runs without a mode. Its heads count from the clock at the pin,
             # as in shift, so that hold repair pads them for the tester's data.

@@ -145,16 +145,19 @@ held command settles before the other side uses it. No SDC has a multicycle
 path, a minimum delay, a clock group or a disabled arc. The partition has no
 crossing, and its only exceptions are its case analyses in ``shift``.
 
-Endpoint counts are sign-off's record of neman_corr-7 at the slow corner, in
-each mode where the exception applies. Sign-off counts each command on its own,
-so a bound and its hold cut count the same endpoints twice. Its total of 14,056
-excepted endpoints is 2 x 329 + 46 = 704 in ``func`` and 2 x 6,676 = 13,352 in
-``shift``. Case analysis is not in that record. For it we give the pins that it
-holds, counted by us on the neman_corr-7 database (one STA session at the slow
-corner, with the files read as the flow reads them) and by tracing the
+Endpoint counts are sign-off's record at the slow corner, in each mode where
+the exception applies: rows 1 to 6 of neman_corr-7, and row 7 of a timing run
+with these constraints on the database of neman_corr-9
+(``runs/signoff_runs.rst``). Sign-off counts each command on its own, so a
+bound and its hold cut count the same endpoints twice. On neman_corr-9 its
+total of 13,842 excepted endpoints is 2 x 329 = 658 in ``func`` and
+2 x 6,592 = 13,184 in ``shift`` (rows 1 to 7; the reset ports reach 6,209
+endpoints there). Case analysis is not in that record. For it we give the pins
+that it holds, counted by us on the neman_corr-7 database (one STA session at
+the slow corner, with the files read as the flow reads them) and by tracing the
 corr_channel-8 netlist through buffers, antenna diodes left out. corr_channel-8
 records 2 exceptions and no excepted endpoints. The same STA session gives the
-endpoints of row 10, which sign-off never reads.
+endpoints of row 8, which sign-off never reads.
 
 Exceptions at a crossing (all in ``neman_corr.sdc``):
 
@@ -234,38 +237,20 @@ Exceptions outside a crossing:
      - reason
      - proved by
    * - 7
-     - setup not timed to each ``scan_out`` (``neman_corr_scan.sdc``, one
-       command per chain)
-     - func, and the flow
-     - 23, one per chain
-     - With ``scan_en`` low a tail only mirrors its last flop, and nothing
-       outside samples it. The partitions' tails sit behind about 4 ns of tree.
-     - ``make check-scan-paths`` shows that each tail is driven by one scan
-       flop alone (passes on corr_channel-8 and neman_corr-7).
-   * - 8
-     - setup not timed from each ``scan_in`` (``neman_corr_scan.sdc``, one
-       command per chain)
-     - func
-     - 23, one per chain
-     - A head reaches only the scan data input of its first flop, which the
-       scan mux does not select. Its shift padding cannot also meet a budget
-       from the mean arrival.
-     - ``make check-scan-paths`` shows that each head reaches scan data inputs
-       alone and that every scan enable comes from ``scan_en`` (same runs).
-       Sign-off crossings lists the 16 partition heads as a static crossing,
-       with its reason and not verified.
-   * - 9
-     - bound and hold cut from the 126 functional inputs (L1, L5, aiding,
-       register port, ``map_ready``)
+     - bound and hold cut from the 65 aiding inputs (``aid_data``,
+       ``aid_valid``)
      - shift
-     - 144
+     - 67
      - With ``scan_en`` high every flop takes its scan data, and the tester
        holds these inputs. The library's hold check on a scan flop's D has no
-       condition on SCE and would ask for about 4 ns of delay on every input.
+       condition on SCE and would ask for about 4.6 ns of delay from the pin
+       against the tree, which their functional budget of 4.3 ns from the
+       mean arrival could not then meet. A design change (a register or gate
+       on the aiding inputs under ``scan_en``) would replace it.
      - ``make check-scan-paths`` (every scan enable from ``scan_en``). ``make
        check-scan-shift`` drives random values on every functional input while
-       it shifts, with no delays (passes on neman_corr-6).
-   * - 10
+       it shifts, with no delays.
+   * - 8
      - bound and hold cut from ``scan_en`` and ``test_mode``
        (``neman_corr_scan.sdc``)
      - the flow only
@@ -285,7 +270,7 @@ Case analysis, which sets the modes:
      - level
      - pins held (our count)
      - reason and check
-   * - 11
+   * - 9
      - ``scan_en`` 0 and ``test_mode`` 0 in ``func``
      - top
      - ``scan_en``: 6,646 (6,488 scan flop SCE, 154 clock gate SCE, 4 partition
@@ -295,35 +280,42 @@ Case analysis, which sets the modes:
      - The chip holds scan and test off in functional operation. The
        ``[[inserted]]`` entries of both sign-off configurations name the same
        values.
-   * - 12
+   * - 10
      - ``scan_en`` 1 and ``test_mode`` 1 in ``shift``
      - top
-     - as row 11
+     - as row 9
      - The tester holds both high while it shifts, as ``make check-scan-shift``
        does.
-   * - 13
+   * - 11
      - ``scan_en`` 1 and ``test_mode`` 1 in ``shift``
      - partition
      - ``scan_en``: 5,065 (5,000 scan flop SCE, 65 clock gate SCE).
        ``test_mode``: none.
-     - as row 12. ``test_mode`` is unread in the partition (an ``[[allow]]``
+     - as row 10. ``test_mode`` is unread in the partition (an ``[[allow]]``
        entry in ``signoff/corr_channel.toml``).
 
-Sign-off counts 20 exceptions at the top. These are rows 1 to 6 and 9 at two
-commands each, rows 7 and 8 at one command each inside their loop, and the four
-case analyses. Its exceptions check finds a reason beside every one and a path
-under every one, and its constrained check finds every path between clocks
-timed or bounded.
+Sign-off counts 18 exceptions at the top. These are rows 1 to 7 at two
+commands each and the four case analyses. Its exceptions check finds a reason
+beside every one and a path under every one, and its constrained check finds
+every path between clocks timed or bounded.
 
-Rows 7, 8 and 9 stand outside a crossing, against the specification. They stay
-for now and are listed in ``signoff/pending`` under ``scan_func_exceptions``.
-Rows 7 and 8 would go once the scan ports get a ``func`` budget that the padded
-chains meet, or once each head and tail gets a register at the top, clocked on
-the negative edge of its chain clock, or a lock-up latch, so that the port no
-longer sees the head's padding or the partition's tree. Row 9 would go once the
-functional inputs are timed to the ``shift`` budget (0 to 16 ns from the pin),
-which needs their port registers to meet hold against the tree, at about 4 ns
-of delay on each input. Row 10 is read by the flow alone and never reaches
-sign-off. We take the case analyses (rows 11 to 13) as the definition of the
+Until commit 118f797 the top also cut setup from the 23 scan heads and to the 23
+tails in ``func``, and bounded all 126 functional inputs in ``shift``. The heads
+now have a ``func`` budget of 10% of core_clk's period from the mean register
+arrival, which the padded chains meet (at 20% five heads missed by up to
+0.39 ns), the tails the 40% they had, and the sample and host inputs their
+``shift`` budget of 0 to 16 ns from their clocks at the pins, whose capture
+flops already carry the hold padding of the ``func`` budgets from the same
+pins. The timing checks of sign-off pass with these constraints on the
+database of neman_corr-9 (``runs/signoff_runs.rst``); a full run on them is
+still to come.
+
+Row 7 stands outside a crossing, against the specification. It stays for now
+and is listed in ``signoff/pending`` under ``scan_func_exceptions``. It would go
+once the aiding inputs met hold against the tree in ``shift``, which needs
+about 4.6 ns of delay on each, more than their ``func`` budget leaves, or once
+a design change held them apart from the scan flops' D pins while shifting.
+Row 8 is read by the flow alone and never reaches sign-off. We take the case
+analyses (rows 9 to 11) as the definition of the
 two modes that the specification names, so they are not listed in
 ``signoff/pending``.

@@ -34,12 +34,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted by the flow after synthesis; functional mode holds scan_en and test_mode low"
 
-# Scan ports in functional mode: the chains do not shift, so they get 40% of
-# their chain clock's period on each side, from the mean register arrival
+# Scan ports in functional mode: the chains do not shift. The tails get 40% of
+# their chain clock's period and the heads, which carry the shift hold padding,
+# 10% of core_clk's, both from the mean register arrival
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 3.478]
+input_ns = [0.0, 0.8695]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
 output_ns = [0.0, 3.478]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -86,15 +93,6 @@ reason = "read data is held in the core domain and taken by the host side only a
 scheme = "qualified"
 from = ["u_readout.u_fifo.storage", "u_l1_fifo.u_fifo.mem", "u_l5_fifo.u_fifo.mem"]
 reason = "FIFO words, read only at addresses the synchronised write pointer has passed"
-
-# The partitions' chain heads in functional mode, where setup from them is not
-# timed (constraints/neman_corr_scan.sdc) and so the check takes them as asynchronous
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_ch*.scan_in"]
-modes = ["func"]
-reason = "scan data only shifts with scan_en high; in functional mode scan_en holds every scan mux on its functional input, so the chain heads are never sampled (make check-scan-paths)"
 
 # The kit's extra rules ran for over two hours on the first routed top without
 # finishing. A release leaves them out above 10,000 cells, and so does this run.
