@@ -362,12 +362,6 @@ if {[env_var_equals ECO_ROUNDS 2]} {
     eco_repair_timing
     eco_figures "second round repaired"
     eco_route "second round" [eco_legalise $before] 5_4_eco2
-
-    # The routed result read once more, for the record: the round cannot see
-    # its own new wires until they are extracted.
-    eco_extract $::env(RESULTS_DIR)/5_4_eco3.spef "second round extracted"
-    eco_constraints $::env(RESULTS_DIR)/5_4_eco3.spef
-    eco_figures "second round routed"
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -376,3 +370,14 @@ global_connect
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# The routed result read once more, for the record, since the round cannot see
+# its own new wires until they are extracted. This comes after the database is
+# written: on neman_corr-9 the extraction ran ahead of the write, and the written
+# wires then read as thousands of shorts and minimum-area misses to sign-off's
+# routing check and to the router's own checker, while the GDS passed DRC and LVS.
+if {[env_var_equals ECO_ROUNDS 2]} {
+    eco_extract $::env(RESULTS_DIR)/5_4_eco3.spef "second round routed, extracted"
+    eco_constraints $::env(RESULTS_DIR)/5_4_eco3.spef
+    eco_figures "second round routed"
+}
