@@ -48,12 +48,15 @@ have room.
 Measured sizes
 --------------
 
-The channel synthesises to 37,297 cells and, routed, holds 42,839 placed cells
-at ``LAGS`` = 24 (run corr_channel-7), against the 17,600 or so of the estimate
+The channel synthesises to 37,297 cells and, routed, holds 42,462 placed cells
+at ``LAGS`` = 24 (run corr_channel-10), against the 17,600 or so of the estimate
 above. Its cells take 0.742 mm2 beside the SRAMs' 0.099 mm2. The partition was
-therefore sized from the routed figures of the run before it, to
-1530.24 x 1058.40 um (3,168 sites by 278 rows of core), which came out 52.65%
-utilised once repair with its new margins had added 1.5% of cell area.
+sized from the routed figures of corr_channel-7 (42,839 placed cells, 0.742 mm2,
+52.65% of a 3,168-site core): 52% needs 1.615 mm2 of core, so the core grew by
+34 sites in width to 3,202 sites by 278 rows, and the outline to 1546.56 x
+1058.40 um (1,636,879 um2, inside the outline goal of 1,637,000 um2). Width
+grew rather than height, since the partition's height sets the top's side. On
+corr_channel-10 it is 52.06% utilised.
 
 The top's side is no longer fixed by hand. ``flow/common/top_floorplan.tcl``
 reads the partition's abstract and applies the two arm rules above, and the
@@ -65,8 +68,8 @@ and the channels between partitions come out at 37.8 um.
 ==============================  ===============  ==========================
 figure                          plan             layout
 ==============================  ===============  ==========================
-partition outline (um)          1250 x 855       1530.24 x 1058.40
-partition utilisation           52.3%            52.65% routed
+partition outline (um)          1250 x 855       1546.56 x 1058.40
+partition utilisation           52.3%            52.06% routed
 side S (um)                     2920             3594.72
 channels between partitions     at most 40 um    37.8 um
 L5 strip                        60 um            about 87 um
@@ -477,6 +480,28 @@ With the same extraction the round reads what sign-off reads. On run
 corr_channel-7 its starting figures were setup +0.071 ns, hold +0.018 ns and
 four slew misses, exactly the sign-off figures of that run.
 
+What the round adds is read without wire until it is routed and extracted, so
+the round's own closing figures are optimistic for its new nets. The top
+therefore runs a second round of the same script on its routed, extracted
+result (``ECO_ROUNDS = 2``), and both rounds at the top keep extra margins
+(``flow/common/eco.mk``):
+
+* hold repair with 120 ps of margin, since neman_corr-7 came out at -0.012 ns
+  after a round at 80 ps, where the clock nets the round had just padded were
+  unextracted;
+* no hold buffer on a path with less than 250 ps of setup slack, since on
+  neman_corr-8 the second round read +0.111 ns of setup behind its own hold
+  buffer and sign-off read -0.064 ns once it was routed;
+* single-strength drivers over 90% of the slew or load limit, and map SRAM
+  outputs over 90% of their 64 fF, get a sg13g2_buf_8 at the driver;
+* top nets that reach a partition input with more than 0.75 ns of transition
+  (the partition is signed off with 0.96 ns there) get a sg13g2_buf_8, at the
+  driver or, where the driver is already strong, halfway to the loads.
+
+After the second round the routed result is extracted once more and its
+figures are logged (``eco second round routed``), so that the gap between the
+round and sign-off is seen in each run.
+
 Clocks
 ------
 
@@ -523,32 +548,47 @@ trunk report gives each enable's slack.
 Built tree
 ~~~~~~~~~~
 
-In run neman_corr-5 the hub sits in the bend column 1.41 mm north of the
-``core_clk`` pin. The trunk is seven sg13g2_buf_16 about 230 um apart, and the
-six gates sit in one row at the hub with their enable registers in the row
-above (``maps`` and ``est`` share one register, which synthesis merged). Each
-channel gate drives a line of buffers to its partition's ``clk`` pin, and the
-shorter lines are padded at the hub. The ungated, maps and estimator roots are
-padded so that their latest leaves land with the partitions'. After the tree,
-leaf nets more than 0.6 ns early get delay cells (2,153 cells in 995 nets).
-Measured by ``make check-clock`` on the routed top at the slow corner:
+The hub sits in the bend column 1.41 mm north of the ``core_clk`` pin
+(1797.4, 1406.4 um on neman_corr-9). The trunk is a line of sg13g2_buf_16 about
+230 um apart, and the six gates sit in one row at the hub with their enable
+registers in the row above (``maps`` and ``est`` share one register, which
+synthesis merged). Each channel gate drives a line of buffers to its
+partition's ``clk`` pin, and the shorter lines are padded at the hub. The
+ungated, maps and estimator roots are padded so that their latest leaves land
+with the partitions'. After the tree, and again in the repair round from the
+extracted arrivals, early leaf nets get delay cells (729 leaf nets and 1,130
+cells in the round of neman_corr-9). The figures of the routed top, neman_corr-9
+with corr_channel-10, at the slow corner in ``func`` with sign-off's
+extraction, from ``make check-clock`` and ``make trunk-report``
+(``runs/trunk_neman_corr-9.txt``):
 
 ==========================================  ===========
 figure                                      ns
 ==========================================  ===========
-trunk, pin to the gates' clock pins         0.856
-partition ``clk`` pins                      2.21 to 2.33
-partition's own tree                        1.93 to 2.35
-map SRAM clocks                             3.83 to 3.95
-top registers, earliest                     3.663
-latest leaf (insertion)                     4.686
-block skew                                  1.022
+trunk, pin to the six gates' clock pins     0.903 to 0.904
+gate spread (limit 0.150)                   0.000
+partition's own tree, after ``clk``         1.945 to 2.319
+partition skew (limit 0.5)                  0.374
+top registers, earliest                     3.999
+latest leaf, insertion (limit 5.1)          4.637
+block skew (limit 0.8)                      0.638
+enable setup slack at the gates, func       3.067 to 4.431
 ==========================================  ===========
 
-The trunk is slower than planned (0.86 against 0.6 ns), and the partitions'
-trees are longer (2.35 against 1.3 ns), so the insertion of 4.69 ns leaves only
-0.41 ns to the limit. Block skew misses 0.8 ns because the top's earliest leaves
-came out 0.6 ns earlier after routing than the balancing step estimated.
+The two checks time the partitions' leaves differently. ``make check-clock``
+drives ``clk`` through the specification's sg13g2_buf_4 and reads the
+partition's netlist flat, while the trunk report adds the tree of the
+partition's Liberty view, timed from an ideal edge, to the arrival at its
+``clk`` pin: it reads an insertion of 4.551 ns and a block skew of 0.552 ns
+for the same layout. The gate figures agree. The trunk report repeats the
+figures at the fast corner and in ``shift``, and all 19 items of each of the
+four passes pass.
+
+The trunk is slower than planned (0.90 against 0.6 ns), and the partitions'
+trees are longer (2.3 against 1.3 ns), so the insertion of 4.64 ns leaves
+0.46 ns to the limit. The enable registers are clocked at the common arrival
+of about 4.13 ns against 0.90 ns at the gates, so each enable loses 3.2 ns of
+the cycle, and keeps at least 3.07 ns of setup slack.
 
 Every SRAM clock is taken from its tree up to 0.4 ns ahead of its logic, within
 the skew limits. For a 512x32 read of 6.7 ns this leaves

@@ -8,11 +8,10 @@ pads. Function, ports and registers are specified in :doc:`spec` and
 :doc:`interface`, the floorplan and clocking in :doc:`floorplan`, and the
 constraints in :doc:`constraints`.
 
-Every figure here comes from the routed top of run neman_corr-7 and the routed
-partition of run corr_channel-8, unless another run is named. The clock
-figures come from neman_corr-8. The partition is signed off on corr_channel-9
-(and was on corr_channel-8). The top is not signed off, and what is still open
-is listed at the end. Coordinates are in um, with the origin at the block's
+Every figure here comes from the routed top of run neman_corr-9 and the routed
+partition of run corr_channel-10 (release 1.0, commit 118f797), unless another
+run is named. The partition is signed off on corr_channel-10. The top is not
+signed off, and what is still open is listed at the end. Coordinates are in um, with the origin at the block's
 southwest corner and the block in R0.
 
 Outline and keep-outs
@@ -57,7 +56,8 @@ The block has 249 signal pins and the supplies VDD and VSS. Each signal pin is
 a 0.2 um by 1.0 um rectangle on a routing track, reaching 1 um in from its
 edge, on Metal2 along the south edge and the notch's lower edge and on Metal3
 along the west edge and the notch's west edge. The groups below were read from
-the neman_corr-7 database. Positions are pin centres.
+the neman_corr-7 database, and the group ends read again on neman_corr-9 are
+the same. Positions are pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +190,10 @@ column (6 VDD and 5 VSS, x = 1562.3 to 1942.5), where the SoC can join them as
 well. A few rail and Metal5 ends on the west and east edges are also marked as
 supply pins. They are not feed points.
 
-Sign-off gives a static drop of 0.154% at the top (neman_corr-7) and 0.101% in
-the partition (corr_channel-8), against the specification's 2.0% and 1.0%, at
-the workload's 109.6 mW at the typical corner (neman_corr-7, with each partition
-counted at the 17.58 mW of its own run). Both analyses held the whole of each
+Sign-off gives a static drop of 0.193% at the top (neman_corr-9, on VSS) and
+0.098% in the partition (corr_channel-10), against the specification's 2.0%
+and 1.0%, at the workload's 106.9 mW at the typical corner (neman_corr-9, with
+each partition counted at the 16.6 mW of its own run). Both analyses held the whole of each
 strap on the level's highest layer at the ideal supply, every TopMetal2 strap
 at the top and every TopMetal1 strap in the partition. The drop along those
 straps, up to 3.59 mm long at the top, is therefore in neither figure. It must
@@ -205,43 +205,41 @@ Clocks
 
 The four clocks are asynchronous to each other, and no clock leaves the block.
 In ``shift`` every clock port runs at 25 MHz. The arrival figures are sign-off's
-mean arrival at the top's own registers of each clock (neman_corr-7).
+mean arrival at the top's own registers of each clock (neman_corr-9).
 
 =========  ==========  =======================================  ============================  ======================
 clock      period      pin                                      tree                          mean arrival (ns)
                                                                                               slow, typ, fast
 =========  ==========  =======================================  ============================  ======================
-core_clk   8.695 ns    south, Metal2, x = 1797.6                trunk, hub and six regional   3.897, 2.494, 1.714
+core_clk   8.695 ns    south, Metal2, x = 1797.6                trunk, hub and six regional   3.949, 2.530, 1.740
                                                                 gates, then trees
-l1_clk     61.094 ns   notch west edge, Metal3, y = 2167.2      its own tree                  0.875, 0.557, 0.376
-l5_clk     24.437 ns   notch lower edge, Metal2, x = 1984.3     its own tree                  0.854, 0.544, 0.368
-host_clk   20.000 ns   south, Metal2, x = 877.4                 its own tree                  1.000, 0.634, 0.422
+l1_clk     61.094 ns   notch west edge, Metal3, y = 2167.2      its own tree                  0.875, 0.557, 0.375
+l5_clk     24.437 ns   notch lower edge, Metal2, x = 1984.3     its own tree                  0.863, 0.549, 0.371
+host_clk   20.000 ns   south, Metal2, x = 877.4                 its own tree                  1.002, 0.636, 0.424
 =========  ==========  =======================================  ============================  ======================
 
 ``core_clk`` runs north from its pin on a trunk of sg13g2_buf_16 to the clock
 hub at (1797.4, 1406.4), 1406 um away. The six regional gates sit in one row at
 the hub, and each channel gate drives a line of buffers to its partition's
-``clk`` pin. Trunk, lines and their padding come to 53 placed cells. ``make
-check-clock`` on neman_corr-8, at the slow corner with sign-off's extraction,
-measures:
+``clk`` pin. ``make check-clock`` and ``make trunk-report`` on neman_corr-9,
+at the slow corner with sign-off's extraction, measure:
 
 ==========================================  ===================
 figure                                      ns
 ==========================================  ===================
-gates' clock pins                           0.894 at all six
-partition ``clk`` pins                      2.150 to 2.310
-map SRAM clocks                             4.015 to 4.177
-top registers                               3.991 to 4.454
-insertion, latest leaf (in ``u_ch1``)       4.629, limit 5.1
+gates' clock pins                           0.903 to 0.904
+partition's own tree, after ``clk``         1.945 to 2.319
+top registers, earliest                     3.999
+insertion, latest leaf (in ``u_ch1``)       4.637, limit 5.1
 block skew                                  0.638, limit 0.8
 ==========================================  ===================
 
 The navigation receiver's tree must be balanced to ours, because its aiding
 budget (0 to 4.3 ns) counts from the mean arrival at our ``core_clk``
-registers. Its launching registers should therefore be clocked 3.897 ns after
-our ``core_clk`` pin at the slow corner, 2.494 ns at typical and 1.714 ns at
-fast (neman_corr-7; neman_corr-8 gives a mean of 3.938 ns at slow), and none
-of our leaves is later than the insertion of 4.629 ns (neman_corr-8). Sign-off takes the register nearest that mean as the
+registers. Its launching registers should therefore be clocked 3.949 ns after
+our ``core_clk`` pin at the slow corner, 2.530 ns at typical and 1.740 ns at
+fast (neman_corr-9), and none of our leaves is later than the insertion of
+4.637 ns. Sign-off takes the register nearest that mean as the
 reference (``u_readout/low_word[11]$_DFFE_PN0P_/CLK`` in neman_corr-7), and the
 stand-alone SDC names a register's clock pin in the same way. Note that
 sign-off's mean lies 0.033 ns below the earliest top register of the clock
@@ -257,7 +255,7 @@ Port budgets
 ------------
 
 The budgets in each mode are those of :doc:`constraints`, "Port budgets", as
-sign-off checked them on neman_corr-7. Every input was timed with an
+sign-off checked them on neman_corr-9. Every input was timed with an
 sg13g2_buf_4 as its driver and every output with a 10 fF load, in both modes.
 The SoC should drive each input with at least that strength over a short wire
 and place a buffer next to each output pin. The Liberty views give the real
@@ -292,7 +290,7 @@ host_rst_n    host_clk  A register write in flight is performed at most once, so
 While a domain is in reset its ports accept nothing (:doc:`spec`, "Clocks and
 resets"). The reset runs of the top testbench (``reset_domains``,
 ``reset_min``, ``reset_cross_reg``, ``reset_cross_fifo``) pass in sign-off's
-bench and gate-level checks of neman_corr-7. With ``test_mode`` high, each
+bench and gate-level checks of neman_corr-9. With ``test_mode`` high, each
 reset pin reaches its flops directly, and the tester holds all four released
 while it shifts.
 
@@ -313,29 +311,31 @@ databases, and the lengths agree with :doc:`spec`, "Scan".
 =========  ==============================  =========  ======  ================
 chains     flops                           clock      length  traced on
 =========  ==============================  =========  ======  ================
-0 to 15    chain j of ``u_ch<c>`` is       core_clk   1,250   corr_channel-8,
+0 to 15    chain j of ``u_ch<c>`` is       core_clk   1,250   corr_channel-10,
            4 c + j                         (gated)            ports on
-                                                              neman_corr-7
-16 to 19   top, ``core_clk`` domain        core_clk   1,517   neman_corr-7
-20         top, ``l1_clk`` domain          l1_clk     120     neman_corr-7
-21         top, ``l5_clk`` domain          l5_clk     120     neman_corr-7
-22         top, ``host_clk`` domain        host_clk   180     neman_corr-7
+                                                              neman_corr-9
+16 to 19   top, ``core_clk`` domain        core_clk   1,517   neman_corr-9
+20         top, ``l1_clk`` domain          l1_clk     120     neman_corr-9
+21         top, ``l5_clk`` domain          l5_clk     120     neman_corr-9
+22         top, ``host_clk`` domain        host_clk   180     neman_corr-9
 =========  ==============================  =========  ======  ================
 
 That makes 26,488 scan flops. A full load takes 1,517 shift cycles, or 60.7 us
 at 25 MHz. Each chain port has a buffer at its pin, and every head carries hold
 delay cells for tester data that changes at the clock edge (DR-14). ``make
-check-scan-shift`` passed on corr_channel-8 and on the top of neman_corr-6. It
-has not been run on neman_corr-7. ``make check-scan-paths`` passed on
-corr_channel-8 and neman_corr-7.
+check-scan-shift`` and ``make check-scan-paths`` passed on corr_channel-10 and
+neman_corr-9.
 
 Exceptions
 ----------
 
 Every exception, with its reason and proof, is listed in :doc:`constraints`,
 "Exceptions". Rows 1 to 6 bound the crossings and the reset ports at 8.0 ns.
-Rows 7 to 9 lie outside a crossing and stay open (see below), and rows 11 to 13
-are the case analyses that set the two modes. An SoC timing run on the netlists
+Row 7 (the aiding inputs' bound in ``shift``) lies outside a crossing and
+stays open (see below), and rows 9 to 11 are the case analyses that set the two
+modes. Release 1.0 (commit 118f797) still carries the older constraints, in
+which the scan heads and tails were cut in ``func`` and all functional inputs
+bounded in ``shift``; the stand-alone SDC of its views carries those. An SoC timing run on the netlists
 and the extraction must read the stand-alone SDC of each mode, which carries
 all of them, or the crossings are timed as ordinary paths and fail. The Liberty
 views hold the crossings inside the model.
@@ -377,28 +377,22 @@ cells' -40 C.
 Open items and estimates
 ------------------------
 
-The figures in these notes are from neman_corr-7 and corr_channel-8 unless
+The figures in these notes are from neman_corr-9 and corr_channel-10 unless
 another run is named. The partition passed every sign-off check on
-corr_channel-8. On neman_corr-7 the top passed 28 checks and failed two, so it
-is not signed off. The open items, from the README's status table and
+corr_channel-10 and its release run. On neman_corr-9 the top met timing and
+every electrical, clock and power check and LVS, but failed routing and DRC,
+so it is not signed off. The open items, from the README's status table and
 ``signoff/pending``:
 
 =========================================  =============================================  ==================
 item                                       figure                                         run
 =========================================  =============================================  ==================
-hold at the top                            -0.012 ns at one endpoint                      neman_corr-7
-                                           (``u_map/write_overrun`` to
-                                           ``u_map/done_overrun``), fast corner,
-                                           ``func`` and ``shift``
-electrical at the top                      slew 2.637 ns at two pins (limit 2.507),       neman_corr-7
-                                           65.14 fF at one map SRAM ``DOUT`` (limit 64)
-block skew                                 0.816 ns (limit 0.8)                           neman_corr-7
-flat timing                                4 of 6 sessions pass, the same hold miss       neman_corr-7
-exceptions outside a crossing              rows 7 to 9 of :doc:`constraints`              neman_corr-7
-placed cells                               209,494 against about 83,500                   corr_channel-8,
-                                                                                          neman_corr-7
-partition port context                     not yet through a partition sign-off,          neman_corr-7
-                                           38 of 732 partition pins over it
+routing at the top                         9,715 minimum-area and 3 spacing markers of    neman_corr-9
+                                           the router's checker in the final database
+DRC at the top                             one M2.b space of Metal2 at (922.65, 478.19)   neman_corr-9
+exceptions outside a crossing              row 7 of :doc:`constraints`                    neman_corr-9
+placed cells                               210,064 against about 83,500                   corr_channel-10,
+                                                                                          neman_corr-9
 =========================================  =============================================  ==================
 
 Some checks have not been run on these databases or ran only in part:
@@ -406,8 +400,6 @@ Some checks have not been run on these databases or ran only in part:
 * The top's DRC ran the kit's main rules without the extra ones, and neither
   level's DRC checked density. Neither GDS holds metal fill, since the fill step
   of both runs left the routed database unchanged.
-* Idle power (8.3%) was measured on neman_corr-5 and the scan shift simulation
-  on neman_corr-6. Neither has been repeated on neman_corr-7.
 * Only ``func`` and ``shift`` are timed, so capture is not.
 
 Some figures rest on an estimate or a model:
@@ -421,4 +413,6 @@ Some figures rest on an estimate or a model:
 * At the top, sign-off did not check antennas at the partitions' inputs, since
   the partition's abstract gives no gate area. DRC and LVS at the top take the
   partitions and the SRAMs as black boxes. The partition passed both on its
-  own on corr_channel-8, with the kit's extra DRC rules.
+  own on corr_channel-10, with the kit's extra DRC rules. The stricter antenna
+  deck found two SRAM inputs at 207.5 and 200.8 on neman_corr-9, under the
+  220 that may stand.

@@ -35,4 +35,24 @@ instance                                        first flagged layer     ratio
 
 The flagged SRAM gates lie under the macros' own input pins, and the ratio
 counts the top's wire into them. No fix was made, since every ratio is within
-220. The run has not yet been repeated on the final GDS of a later top.
+220.
+
+neman_corr-9
+------------
+
+The same deck on the final GDS of neman_corr-9 (29 minutes on one core).
+Four gate areas were flagged, two gates each of two SRAM inputs, each on every
+layer from the one that first carries the long wire up to TopMetal2. The worst
+cumulative ratio is 207.5 and nothing is above 220, so no fix was made.
+
+==============================================  ======================  =========
+instance                                        first flagged layer     ratio
+==============================================  ======================  =========
+``u_map/g_mem[6].u_map/u_macro`` (SRAM input)   Metal3                  207.5
+``u_map/g_mem[4].u_map/u_macro`` (SRAM input)   Metal5                  200.8
+==============================================  ======================  =========
+
+The gates were located from the markers' positions, (256.28, 958 to 960) um
+and (391.16, 766 to 768) um, against the instances' outlines in the database.
+The ratios are the report's ``sum_m1_*`` values.
+

@@ -26,3 +26,5 @@ neman_corr-6,signoff,-0.185,-1.336,0.033,0,0,796690,39244
 neman_corr-7,signoff,0.390,0.000,-0.012,0,0,795500,39146
 corr_channel-9,signoff,0.116,0.000,0.073,0,0,741828,42462
 neman_corr-8,signoff,-0.064,-0.110,0.107,0,0,814618,40198
+corr_channel-10,signoff,0.116,0.000,0.073,0,0,741828,42462
+neman_corr-9,signoff,0.038,0.000,0.111,0,1,814927,40216

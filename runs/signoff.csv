@@ -6,22 +6,22 @@ corr_channel,excepted_endpoints,0
 corr_channel,exceptions,2
 corr_channel,hold_slack_ns,0.072769
 corr_channel,period_ns,8.695
-corr_channel,power_mw,16.6169
+corr_channel,power_mw,16.6173
 corr_channel,setup_slack_ns,0.115826
 corr_channel,synth_cells,37297
 corr_channel,timed_endpoints,35521
 corr_channel,wire_length_um,2.09376e+06
 neman_corr,bench_sample_rate_msps,57.288
-neman_corr,cell_area_um2,814618
+neman_corr,cell_area_um2,814927
 neman_corr,core_area_um2,1.29086e+07
 neman_corr,die_area_um2,1.2922e+07
-neman_corr,excepted_endpoints,14024
+neman_corr,excepted_endpoints,14026
 neman_corr,exceptions,20
-neman_corr,hold_slack_ns,0.107356
+neman_corr,hold_slack_ns,0.111043
 neman_corr,max_delays_ns,8
 neman_corr,period_ns,8.695
-neman_corr,power_mw,106.866
-neman_corr,setup_slack_ns,-0.063606
+neman_corr,power_mw,106.871
+neman_corr,setup_slack_ns,0.037645
 neman_corr,synth_cells,27473
-neman_corr,timed_endpoints,40279
-neman_corr,wire_length_um,3.26585e+06
+neman_corr,timed_endpoints,40280
+neman_corr,wire_length_um,3.26689e+06

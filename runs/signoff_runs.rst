@@ -2,10 +2,179 @@ Full sign-off from a clean checkout
 ===================================
 
 ``make signoff`` builds both levels from the sources, runs the sign-off command
-at each level and then every own check with its bad-input run. We ran it in a
-fresh clone whose ``build/`` was a link to a new, empty folder under
-/var/cache, with ``SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``. The partition is
-run corr_channel-9 and the top neman_corr-8.
+at each level and then every own check with its bad-input run. Each run here
+was made in a fresh clone whose ``build/`` was a link to a new, empty folder
+under /var/cache, with ``SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``.
+
+One invocation at 118f797 (corr_channel-10, neman_corr-9)
+----------------------------------------------------------
+
+One ``make signoff`` from an empty build folder, started at 22:04 and run to
+its end without a stop or a restart. Wall times from the stage marks:
+
+=======================================  ===========  =======
+step                                     ended        elapsed
+=======================================  ===========  =======
+partition, synthesis to final stage      22:47        43 min
+top, synthesis to routing                23:22        1 h 18
+partition sign-off (beside the top)      23:35        1 h 31
+top, repair round (two rounds)           00:21        2 h 17
+top, final stage                         00:25        2 h 21
+top sign-off                             01:02        2 h 58
+own checks and their bad-input runs      01:28        3 h 24
+=======================================  ===========  =======
+
+Partition, corr_channel-10: **SIGNOFF PASS**, 28 checks, DRC with the kit's
+extra rules and LVS among them. Its figures equal corr_channel-9's (setup
++0.116 ns, hold +0.073 ns, 42,462 placed cells, 52.06%); the new scan output
+load of 0.2 pF changed none of them::
+
+    [INFO FLW-0960] eco before: setup 0.119 ns, hold 0.019 ns, slew 0, capacitance 0
+    [INFO FLW-0965] eco: 458 buffers on reset release paths sized up
+    [INFO FLW-0960] eco repaired: setup 0.128 ns, hold 0.080 ns, slew 0, capacitance 0
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Top, neman_corr-9. Both repair rounds now run in ``flow/common/eco.tcl``; the
+second buffered the partition inputs again, and hold buffers stayed off paths
+with less than 0.25 ns of setup slack::
+
+    [INFO FLW-0960] eco before: setup 0.329 ns, hold -0.148 ns, slew 5, capacitance 11
+    [INFO FLW-0997] pass 1: 729 leaf nets padded with 1130 cells
+    [INFO FLW-0969] eco: 55 top nets over 0.75 ns at a partition input, 8 of them from a strong driver
+    [INFO FLW-0960] eco repaired: setup 0.169 ns, hold 0.120 ns, slew 8, capacitance 209
+    [INFO FLW-0960] eco second round before: setup 0.172 ns, hold 0.043 ns, slew 0, capacitance 192
+    [INFO FLW-0969] eco: 5 top nets over 0.75 ns at a partition input, 3 of them from a strong driver
+    [INFO FLW-0960] eco second round repaired: setup 0.172 ns, hold 0.120 ns, slew 0, capacitance 192
+    [INFO FLW-0960] eco second round routed: setup 0.036 ns, hold 0.112 ns, slew 0, capacitance 193
+
+The last line is the new extraction after the second round's routing: the
+round's 0.172 ns fell to 0.036 ns once its own wires were extracted, and
+sign-off read +0.038 ns. Sign-off::
+
+    SIGNOFF FAIL neman_corr (not signed off): 26 passed; failed: routing, drc, slack
+
+* **slack** failed only on its own bookkeeping: setup is met (+0.038 ns,
+  ``u_map/mem_we[0]`` to ``u_readout/out_word[27]``, func slow) and hold too
+  (+0.111 ns at the fast corner), so the pending row that the run carried from
+  neman_corr-8 had nothing under it ("nothing fails under the pending row
+  neman_corr:slack: remove the row"). The row is removed.
+* **routing**: no opens and no shorts, but the router's checker, run by
+  sign-off on three tiles, finds 7,756 minimum-area misses on Metal2, 1,473 on
+  Metal3, 486 on Metal4 and 3 Metal2 spacing markers on
+  ``clk_eco_pad_net_777`` at (922.55, 478.19) um.
+* **drc**: one M2.b space of Metal2 at (922.65, 478.19) um, the place of those
+  three markers. The rest of the main deck is clean, and LVS passes.
+
+The repair round's last detailed route had ended with 0 violations. The
+checker (``drt::check_drc``), run here by hand on boxes of the final
+database, finds such markers all over the die: 900 in a box of 30 x 110 um at
+(1040, 40) um (364 minimum area, 22 spacing and 514 that it calls shorts,
+which sign-off's own short count, 0, does not share), and 1,465 in one of
+50 x 90 um at (990, 950) um on ``5_route.odb`` as on ``6_final.odb``. So they
+were in the database when the round wrote it. What the round did between its last route and its write is
+new in this run: it extracted the routed database again, for its record, and
+read the constraints and the extraction once more. The same extraction on the
+partition's final database, with 116 nets routed again in the session first,
+left the checker's count at 0 in the box it read, so the cause is not proved.
+The round now writes its database before that extraction
+(``flow/common/eco.tcl``), and a trial on a copy of this run's routed top
+tests that below.
+
+Trial of the fix. A copy of this run's top, from its ``5_3_fillcell.odb``
+with everything before it, ran the repair stage again with the round that
+writes before its record extraction, then the final stage, then
+``signoff run --only routing,drc``. The rounds repeated this run's figures to
+the last digit (``eco second round routed: setup 0.036 ns, hold 0.112 ns``),
+in 51 min. The router's checker, run by hand on five boxes of the written
+``5_route.odb``, the four above and one around the DRC marker, found 0
+markers in each, where this run's database had 1,465, 900, 2,330, 1,512 and
+the spacing markers. The trial read the boxes in memory as well, after the
+record extraction: 0 there too, so the markers came with the database written
+after an extraction, not with the extraction's view of the wires. Sign-off on
+the trial's final database::
+
+    PASS  routing      6 of 6 items passed, 435 s
+    FAIL  drc          3 of 4 items passed, 2465 s
+            fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (870.40, 3502.04) in neman_corr, ...
+
+The M2.b space is gone, but the trial's GDS fails a rule that the run's GDS
+passed: metal1_pin shapes off the 5 nm grid (the first marker's edge at
+x = 870.399 um), counted up to the deck's cap of 4,096, inside the outline of
+``u_ch0``. The partition's GDS and its four placements are the same in both
+databases (the same file, (0, 2532.6) R0 for ``u_ch0``), and the trial's GDS
+is 5.2 MB larger than the run's (146.8 against 141.6 MB). Its final stage was
+run by hand (``do-finish do-gds`` with the stage's settings), not by make. The
+cause has not been traced. The trial is a copy, not a run from the committed
+files: the routing fix stands in the flow at commit 267d597, and the next
+``make signoff`` is its proof, DRC included.
+
+Trial of the scan constraints (commit cfee8d2). ``signoff run --only timing``
+on this run's top, from a copy of the repository with the new constraints, in
+two steps. With a ``func`` head budget of 20% of core_clk's period, five heads
+missed::
+
+    fail setup/func/slow_1p08V_125C: -0.3896 ns (at least 0), scan_in[19] to u_loop/ctl_addr[1]$_DFFE_PN0P_/SCD; 5 of 13879 endpoints miss, by 0.623 ns in all
+
+With 10%, every timing item passed (setup +0.038 ns and hold +0.111 ns, as in
+the run; the slack check failed only on the stale pending row), with 18
+exceptions and 13,842 excepted endpoints against 20 and 14,026::
+
+    figures: period_ns=8.695 setup_slack_ns=0.037645 hold_slack_ns=0.11104 timed_endpoints=40326 exceptions=18 excepted_endpoints=13842 max_delays_ns=8
+
+Own checks on corr_channel-10 and neman_corr-9, run by ``make signoff`` itself
+(three at a time):
+
+=========================  ==================================================  ======
+own check                  figure                                              result
+=========================  ==================================================  ======
+four-state reset           0 unknown control outputs at 3,182 instants         pass
+sample latency             4 cycles in every channel and band                  pass
+scan shift                 every chain of both levels shifted (26,488 flops)   pass
+scan paths                 23 heads, 23 tails, 6,492 enables at the top        pass
+clock                      insertion 4.637 ns, block skew 0.638 ns,            pass
+                           partition skew 0.374 ns, gate spread 0 ps
+trunk report               slow and fast, func and shift, 19 of 19 each        pass
+utilisation                52.06%                                              pass
+channel widths, placement  37.8 um; every floorplan item                       pass
+idle power                 13.4 mW, 9.3% of the workload's 144.0 mW            pass
+partition boundary         732 of 732 pins within the port context             pass
+flat timing                all six sessions: worst setup +0.038 ns (func       pass
+                           slow), worst hold +0.066 ns (fast)
+=========================  ==================================================  ======
+
+Each check's bad-input run failed as it must (all 12). ``make signoff`` then
+ended with ``make signoff: failed: signoff-top`` after 3 h 24 min (204 min wall
+time, 1,127 min of user time).
+
+=======================  ==============  ==============  ===============
+figure                   neman_corr-8    neman_corr-9    corr_channel-10
+=======================  ==============  ==============  ===============
+setup (func, slow)       -0.064 ns       +0.038 ns       +0.116 ns
+hold (worst corner)      +0.107 ns       +0.111 ns       +0.073 ns
+electrical misses        0               0               0
+routing, DRC             pass            fail            pass
+block skew               0.638 ns        0.638 ns        (0.374 inside)
+placed cells             40,198          40,216          42,462
+sign-off checks passed   28 of 29        26 of 29        28 of 28
+=======================  ==============  ==============  ===============
+
+Release runs. After the partition's sign-off of ``make signoff`` had ended,
+``signoff run signoff/corr_channel.toml --release`` ran in the same clone,
+beside the top's flow (23:47 to 00:01): **SIGNOFF PASS**, 29 checks, the
+record check among them (every figure within 2% of ``runs/signoff.csv``). As a
+release above 10,000 cells it leaves out the kit's extra DRC rules, which the
+run of ``make signoff`` had passed. The top's release run
+(``signoff run signoff/neman_corr.toml --release``, 01:11 to 01:58, beside the
+own checks) ended as the run of ``make signoff`` did, SIGNOFF FAIL with 27
+checks passed and routing, DRC and slack failed, the same items as above;
+the levels check (the partition's PASS on this GDS and RTL) and the record
+check passed there.
+
+Also run on neman_corr-9: the stricter antenna deck (``runs/antenna_strict.rst``)
+and ``make views`` (``runs/views.rst``).
+
+Earlier: three invocations at 31dcfa7 to 0fc0c7a (corr_channel-9, neman_corr-8)
+-------------------------------------------------------------------------------
 
 The first invocation, at commit 31dcfa7, built the partition and stopped in
 two places. The next two invocations ran in the same clone and build folder,
@@ -15,7 +184,7 @@ partition's stages up to routing come from the first invocation. No stage was
 redone or skipped by hand.
 
 First invocation (31dcfa7)
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff-top`` stopped at once::
 
@@ -48,7 +217,7 @@ read again, so the round now reads it again (bb51e8a). This did not change the
 partition's figures.
 
 Second invocation (bb51e8a)
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The repair round of the partition ran again, now sizing up 478 buffers on the
 reset release, but it still carried the design repair. The routed database
@@ -57,7 +226,7 @@ partition's final stage, before its sign-off. Commit 0fc0c7a takes design
 repair out of the partition's round.
 
 Third invocation (0fc0c7a)
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Make redid the partition from its repair round, then built the top from
 synthesis while the partition's sign-off ran beside it.

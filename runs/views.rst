@@ -1,0 +1,75 @@
+Hand-off views of release 1.0
+=============================
+
+``make views`` (``handoff.mk``) in the clone of commit 118f797, after its
+``make signoff``, on the databases of corr_channel-10 and neman_corr-9 and
+sign-off's extraction of each. The views themselves are not committed. Lines
+below are the target's own.
+
+Partition::
+
+    DONE corr_channel abstract and netlists, 206007 of 248398 instances physical-only (7 s)
+    DONE corr_channel Liberty at slow (18 s)
+    DONE corr_channel Liberty at typ (17 s)
+    DONE corr_channel Liberty at fast (17 s)
+    DONE corr_channel func constraints, setup 0.116 ns, hold 0.073 ns, TNS 0.000 and 0.000 ns (30 s)
+    DONE corr_channel shift constraints, setup 15.004 ns, hold 0.073 ns, TNS 0.000 and 0.000 ns (33 s)
+    PASS corr_channel abstract and Liberty read back: 184 signal pins and supplies VSS, VDD in each, corners slow typ fast (0 s)
+    PASS corr_channel.v links with 248398 instances, every loaded net annotated at slow (312 drivers without a load), typ (312 drivers without a load), fast (312 drivers without a load) (25 s)
+    PASS corr_channel_logic.v links with 42391 instances (1 s)
+    PASS corr_channel_func.sdc read on corr_channel.v, setup 0.116 ns, hold 0.073 ns, TNS 0.000 and 0.000 ns as from the project SDC (35 s)
+    PASS corr_channel_shift.sdc read on corr_channel.v, setup 15.004 ns, hold 0.073 ns, TNS 0.000 and 0.000 ns as from the project SDC (30 s)
+
+Top::
+
+    DONE neman_corr abstract and netlists, 643790 of 683107 instances physical-only (10 s)
+    DONE neman_corr Liberty at slow (78 s)
+    DONE neman_corr Liberty at typ (77 s)
+    DONE neman_corr Liberty at fast (89 s)
+    DONE neman_corr func constraints, setup 0.038 ns, hold 0.111 ns, TNS 0.000 and 0.000 ns (162 s)
+    DONE neman_corr shift constraints, setup 1.615 ns, hold 0.111 ns, TNS 0.000 and 0.000 ns (40 s)
+    PASS neman_corr abstract and Liberty read back: 249 signal pins and supplies VSS, VDD in each, corners slow typ fast (0 s)
+    PASS neman_corr.v links with 683107 instances, every loaded net annotated at slow (578 drivers without a load), typ (578 drivers without a load), fast (578 drivers without a load) (23 s)
+    PASS neman_corr_logic.v links with 39317 instances (0 s)
+    PASS neman_corr_func.sdc read on neman_corr.v, setup 0.038 ns, hold 0.111 ns, TNS 0.000 and 0.000 ns as from the project SDC (25 s)
+    PASS neman_corr_shift.sdc read on neman_corr.v, setup 1.615 ns, hold 0.111 ns, TNS 0.000 and 0.000 ns as from the project SDC (24 s)
+    DONE neman_corr netlist figures at slow (11 s)
+    DONE neman_corr Liberty against netlist at slow, largest difference 0.079 ns (0 s)
+    DONE neman_corr netlist figures at typ (12 s)
+    DONE neman_corr Liberty against netlist at typ, largest difference 0.039 ns (0 s)
+    DONE neman_corr netlist figures at fast (13 s)
+    DONE neman_corr Liberty against netlist at fast, largest difference 0.017 ns (0 s)
+
+The top's Liberty view against its own netlist and extraction, at a few arcs of
+each port group (``build/views/reports/neman_corr_liberty_against_netlist.txt``,
+first lines of the slow corner). The view differs by at most 0.079 ns at slow,
+0.039 ns at typical and 0.017 ns at fast::
+
+    neman_corr Liberty view against the top's netlist and sign-off extraction (ns)
+    Context: buffered inputs (sg13g2_buf_4), 10 fF outputs, no derate, no uncertainty
+    
+    corner group          port           clock     quantity              netlist  Liberty     diff
+    slow   L1 samples     l1_i[0]        l1_clk    input setup             0.797    0.839   +0.041
+    slow   L1 samples     l1_i[0]        l1_clk    input hold             -0.639   -0.676   -0.037
+    slow   L1 samples     l1_valid       l1_clk    input setup             0.946    0.985   +0.039
+    slow   L1 samples     l1_valid       l1_clk    input hold             -0.804   -0.838   -0.034
+    slow   L5 samples     l5_q[3]        l5_clk    input setup             0.791    0.833   +0.042
+    slow   L5 samples     l5_q[3]        l5_clk    input hold             -0.632   -0.670   -0.038
+    slow   L5 samples     l5_valid       l5_clk    input setup             0.923    0.960   +0.037
+    slow   L5 samples     l5_valid       l5_clk    input hold             -0.773   -0.804   -0.031
+    slow   aiding         aid_data[0]    core_clk  input setup            -2.715   -2.703   +0.012
+    slow   aiding         aid_data[0]    core_clk  input hold              2.870    2.854   -0.016
+    slow   aiding         aid_valid      core_clk  input setup            -2.431   -2.419   +0.012
+    slow   aiding         aid_valid      core_clk  input hold              2.657    2.641   -0.015
+    slow   register port  reg_req        host_clk  input setup             1.354    1.417   +0.064
+    slow   register port  reg_req        host_clk  input hold             -1.179   -1.239   -0.060
+    slow   register port  reg_wdata[31]  host_clk  input setup             0.834    0.898   +0.064
+    slow   register port  reg_wdata[31]  host_clk  input hold             -0.698   -0.758   -0.060
+
+The top's views were written from neman_corr-9, whose database fails sign-off's
+routing check (``runs/signoff_runs.rst``); its GDS passes LVS and all but one
+rule of the main DRC deck.
+
+``make views-bad`` on the same views::
+
+    views-bad: the constraints read-back failed on a misspelt port, as it must

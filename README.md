@@ -12,41 +12,64 @@ the flat top `neman_corr`.
 
 ![neman_corr routed](runs/neman_corr_routed.png)
 
-The picture is the routed top (run `neman_corr-8`): the L-shaped outline with
+The picture is the routed top (run `neman_corr-9`): the L-shaped outline with
 the front end's notch in the northeast, the four partitions in the two arms and
 the map SRAMs in facing rows in the southwest, with the top logic between them
 and up the bend column.
 
 ## Status
 
-The partition is **signed off**: on run `corr_channel-9`, built by
-`make signoff` in a fresh clone with an empty build folder (its third
-invocation there, each after a fix; `runs/signoff_runs.rst`), `signoff run signoff/corr_channel.toml`
-ends in SIGNOFF PASS (28 checks, DRC with the kit's extra rules and LVS among
-them). It is the first partition signed off with the port context that the top
-gives it (0.5 pF on outputs, 0.6 pF on inputs, a sg13g2_buf_8 at every output).
-The top is **not signed off**: on run `neman_corr-8`, from the same
-`make signoff`, it passes 28 checks (hold, electrical, clocks, crossings,
-levels, DRC with the main rules and LVS among them) and fails slack on setup
-by 0.064 ns at two endpoints. Figures come from the run record
-`runs/signoff_runs.rst`, at commit `0fc0c7a`, and from `runs/signoff.csv`.
+Release 1.0 is commit `118f797`. From a clean checkout of it, one
+`make signoff` ran from an empty build folder to its end (3 h 24 min,
+`runs/signoff_runs.rst`), followed by `signoff run ... --release` at each
+level.
+
+The partition is **signed off**: run `corr_channel-10` ends in SIGNOFF PASS
+(28 checks, DRC with the kit's extra rules and LVS among them), and its
+release run in SIGNOFF PASS (29 checks, the record check among them).
+
+The top is **not signed off**. On run `neman_corr-9` it meets timing at every
+corner in both modes (setup +0.038 ns, hold +0.111 ns), with every electrical,
+clock, crossing, power, LVS and bench check passing, but sign-off fails its
+routing and DRC checks: the router's checker finds some 9,700 minimum-area
+markers on Metal2 to Metal4 in the final database, and the main DRC deck one
+Metal2 space, where the repair round's last route had ended clean. The round
+extracted its routed database once more, for its record, before writing it,
+and the database written after that extraction is the one that carries the
+markers; the round now writes first (commit `267d597`). On a copy of this
+run's top, the round with the write first gave 0 markers where the run had
+thousands and passed sign-off's routing check, but that copy's GDS, streamed
+by a final stage run by hand, failed DRC on metal1_pin shapes off the 5 nm
+grid inside `u_ch0`, which the run's GDS did not have; that cause is not
+traced. No full run has been made on the fix yet. The run's slack check also
+failed, only because `signoff/pending` still carried the setup row of
+`neman_corr-8`, under which nothing failed; the row is gone. The top's
+release run ended the same way: SIGNOFF FAIL, 27 checks passed, routing, DRC
+and slack failed.
+
+Every own check passes on `neman_corr-9` with `corr_channel-10`, and each
+failed on its bad input. Figures come from `runs/signoff_runs.rst` and
+`runs/signoff.csv`, at commit `118f797`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clock, channel | 115 MHz (8.695 ns) | setup +0.116 ns, hold +0.073 ns, both modes and all corners | corr_channel-9 | met |
-| clock, top | 8.695 ns | setup -0.064 ns at 2 of 13,856 endpoints (func, slow); hold +0.107 ns; shift setup +1.738 ns | neman_corr-8 | open |
-| electrical, top | Liberty limits | no slew, capacitance or fanout miss | neman_corr-8 | met |
-| partition boundary | the partition's port context | 729 of 732 pins within it; 1 input at 1.019 ns against 0.95, 2 scan outputs at 0.13 pF against 0.12 | neman_corr-8 | open |
-| flat timing | no negative slack, every corner and mode | func slow setup -0.064 ns, hold +0.280 ns | neman_corr-8 with corr_channel-9 | open |
-| insertion | at most 5.1 ns | 4.629 ns | neman_corr-8 | met |
-| skew, block and partition | 0.8 ns, 0.5 ns | 0.638 ns, 0.374 ns | neman_corr-8, corr_channel-9 | met |
-| regional gate spread | 150 ps | 0 ps (0.894 ns at all six) | neman_corr-8 | met |
-| DRC, LVS | kit decks, no waiver | clean at both levels; top without the extra rules | both | met |
-| scan chains | 4 per partition, 4 + 3 at the top | 23 chains, 26,488 flops traced; path proof passes | own checks, neman_corr-8 | met |
-| placed cells | about 83,500 | 4 x 42,462 + 40,198 = 210,046 at the minimum `LAGS` of 24 | corr_channel-9, neman_corr-8 | missed |
-| partition utilisation | 52% | 52.06% | corr_channel-9 | met |
-| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm (1,636,879 um2, goal at most 1,637,000) | corr_channel-9 | grown, goal met |
-| outline side S | about 2.92 mm | 3.595 mm | neman_corr-8 | grown |
+| clock, channel | 115 MHz (8.695 ns) | setup +0.116 ns, hold +0.073 ns, both modes and all corners | corr_channel-10 | met |
+| clock, top | 8.695 ns | setup +0.038 ns (func, slow), hold +0.111 ns (fast), shift setup +2.550 ns | neman_corr-9 | met |
+| routing and DRC, top | kit decks, no waiver | 9,715 minimum-area and 3 spacing markers in the database; 1 M2.b space in the GDS | neman_corr-9 | open |
+| DRC, LVS, channel | kit decks, no waiver | clean, the kit's extra rules included | corr_channel-10 | met |
+| LVS, top | no waiver | clean | neman_corr-9 | met |
+| electrical, top | Liberty limits | no slew, capacitance or fanout miss | neman_corr-9 | met |
+| partition boundary | the partition's port context | 732 of 732 pins within it | neman_corr-9 | met |
+| flat timing | no negative slack, every corner and mode | worst setup +0.038 ns, worst hold +0.066 ns (fast) | neman_corr-9 with corr_channel-10 | met |
+| insertion | at most 5.1 ns | 4.637 ns | neman_corr-9 | met |
+| skew, block and partition | 0.8 ns, 0.5 ns | 0.638 ns, 0.374 ns | neman_corr-9, corr_channel-10 | met |
+| regional gate spread | 150 ps | 0 ps (0.903 to 0.904 ns at all six) | neman_corr-9 | met |
+| idle power | at most 18% of the workload's | 9.3% (13.4 of 144.0 mW) | neman_corr-9 | met |
+| scan chains | 4 per partition, 4 + 3 at the top | 23 chains, 26,488 flops shifted; path proof passes | own checks, neman_corr-9 | met |
+| placed cells | about 83,500 | 4 x 42,462 + 40,216 = 210,064 at the minimum `LAGS` of 24 | corr_channel-10, neman_corr-9 | missed |
+| partition utilisation | 52% | 52.06% | corr_channel-10 | met |
+| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm (1,636,879 um2, goal at most 1,637,000) | corr_channel-10 | grown, goal met |
+| outline side S | about 2.92 mm | 3.595 mm | neman_corr-9 | grown |
 | sample latency | equal, at most 6 cycles | 4 cycles in every channel and band | RTL | met |
 | IR drop | 1.0% partition, 2.0% top | 0.098% partition, 0.193% top | both | met |
 | sample rate, workload | at least 57.25 MS/s | 57.288 MS/s | `neman_corr_tb +test=workload` | met |
@@ -61,17 +84,18 @@ unit in `doc/floorplan.rst` (176,661 synthesised cells against the plan's
 nearest the target.
 
 What is open stands in `signoff/pending`, one row each with its figure and
-reason: the top's setup miss and flat timing's matching one, three partition
-pins over their port context, the scan exceptions outside a crossing, and the
-placed-cell count. The top's DRC ran the kit's main rules only, as a release
-does above 10,000 cells. Of the own checks on neman_corr-8 and corr_channel-9, scan
-shift through every chain of both levels, four-state reset, sample latency,
-idle power (9.3% of the workload's), utilisation, channel widths, partition
-placement, scan paths, clock and the trunk report pass, and each failed on its
-bad input. Flat timing and the boundary check fail on the rows above. The own
-checks were run by `make` targets in the same build as the sign-off, beside it,
-since `make signoff`'s own serial pass of them was not waited for
-(`runs/signoff_runs.rst`).
+reason: the top's routing and DRC misses, the aiding inputs' bound in `shift`
+(an exception outside a crossing), and the placed-cell count. The top's DRC
+runs the kit's main rules only, as a release does above 10,000 cells.
+
+Changes after `118f797`, not yet through a full run:
+- `267d597`: the repair round writes its database before its record
+  extraction (the routing miss above).
+- `cfee8d2`: the scan heads and tails are timed in `func` without cuts (heads with 10% of
+  core_clk's period from the mean arrival), and the sample and host inputs
+  carry their `shift` budget; only the aiding inputs keep a bound outside a
+  crossing. Sign-off's timing checks pass with these constraints on
+  neman_corr-9's database (18 exceptions, 13,842 excepted endpoints).
 
 Known weaknesses, not yet acted on:
 - Synthesis merged the per-channel copies of the broadcast register (c1) in
@@ -80,11 +104,15 @@ Known weaknesses, not yet acted on:
   partition. Timing and the boundary check pass, with the repair round's
   buffers on those nets. It also merged `est_en` into `maps_en`, so the
   estimator's gate shares the maps' enable register.
-- The stricter antenna deck was run on neman_corr-7 only (`runs/antenna_strict.rst`).
+- The stricter antenna deck finds two SRAM inputs at ratios of 207.5 and 200.8
+  on neman_corr-9, under the 220 that may stand (`runs/antenna_strict.rst`).
 - The trunk report (`make trunk-report`) reads the partitions' trees from their
   views with an ideal clock edge, while `make check-clock` drives `clk` through
-  the specification's sg13g2_buf_4, so the two read block skew about 0.05 ns
-  apart.
+  the specification's sg13g2_buf_4, so the two read block skew 0.552 and
+  0.638 ns on the same layout.
+- The repair round's own figures are optimistic for the wires it adds: on
+  neman_corr-9 its second round read +0.172 ns of setup before routing and
+  +0.036 ns after (sign-off: +0.038 ns).
 
 ## Layout of the repository
 
@@ -134,11 +162,12 @@ result and is not committed. The `eco` stage of each level repairs the routed
 database from its extraction and routes it again (`flow/common/eco.tcl`); the
 top runs a second round of the same script on its routed result
 (`ECO_ROUNDS = 2`). `make signoff` runs the partition's
-sign-off beside the top's flow and took about 2 h 40 min of its last invocation on 15 cores (`runs/signoff_runs.rst`).
+sign-off beside the top's flow; from an empty build folder it took about
+3 h 24 min on 15 cores (`runs/signoff_runs.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at commit `c7a9a98`, the last change to `rtl/`. Every run
-since then (corr_channel-7 to -9, neman_corr-5 to -8) is built from it. From
+since then (corr_channel-7 to -10, neman_corr-5 to -9) is built from it. From
 here on an RTL change needs a reason from a report, a review or a failing test,
 and the commit that makes it names that reason.
