@@ -105,7 +105,7 @@ databases (the same file, (0, 2532.6) R0 for ``u_ch0``), and the trial's GDS
 is 5.2 MB larger than the run's (146.8 against 141.6 MB). Its final stage was
 run by hand (``do-finish do-gds`` with the stage's settings), not by make. The
 cause has not been traced. The trial is a copy, not a run from the committed
-files: the routing fix stands in the flow at commit 267d597, and the next
+files: the routing fix stands in the flow at commit efbda03, and the next
 ``make signoff`` is its proof, DRC included.
 
 Trial of the scan constraints (commit cfee8d2). ``signoff run --only timing``

@@ -36,7 +36,7 @@ markers on Metal2 to Metal4 in the final database, and the main DRC deck one
 Metal2 space, where the repair round's last route had ended clean. The round
 extracted its routed database once more, for its record, before writing it,
 and the database written after that extraction is the one that carries the
-markers; the round now writes first (commit `267d597`). On a copy of this
+markers; the round now writes first (commit `efbda03`). On a copy of this
 run's top, the round with the write first gave 0 markers where the run had
 thousands and passed sign-off's routing check, but that copy's GDS, streamed
 by a final stage run by hand, failed DRC on metal1_pin shapes off the 5 nm
@@ -89,7 +89,7 @@ reason: the top's routing and DRC misses, the aiding inputs' bound in `shift`
 runs the kit's main rules only, as a release does above 10,000 cells.
 
 Changes after `118f797`, not yet through a full run:
-- `267d597`: the repair round writes its database before its record
+- `efbda03`: the repair round writes its database before its record
   extraction (the routing miss above).
 - `cfee8d2`: the scan heads and tails are timed in `func` without cuts (heads with 10% of
   core_clk's period from the mean arrival), and the sample and host inputs
