@@ -15,13 +15,13 @@ neman_corr,bench_sample_rate_msps,57.288
 neman_corr,cell_area_um2,814927
 neman_corr,core_area_um2,1.29086e+07
 neman_corr,die_area_um2,1.2922e+07
-neman_corr,excepted_endpoints,14026
-neman_corr,exceptions,20
+neman_corr,excepted_endpoints,13842
+neman_corr,exceptions,18
 neman_corr,hold_slack_ns,0.111043
 neman_corr,max_delays_ns,8
 neman_corr,period_ns,8.695
 neman_corr,power_mw,106.871
 neman_corr,setup_slack_ns,0.037645
 neman_corr,synth_cells,27473
-neman_corr,timed_endpoints,40280
+neman_corr,timed_endpoints,40326
 neman_corr,wire_length_um,3.26689e+06
