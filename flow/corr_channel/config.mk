@@ -5,9 +5,9 @@ CHANNEL_FLOW := $(NEMAN_ROOT)/flow/corr_channel
 
 export DESIGN_NAME = corr_channel
 export DESIGN_NICKNAME = corr_channel
-# Thread count pinned, so that a run repeats on any machine; the partition's
-# flow runs alone ahead of the top's (8)
-export NUM_CORES = 12
+# Thread count pinned, so that a run repeats on any machine. The make fragment
+# passes the same count on the flow's command line, which takes precedence.
+export NUM_CORES = 8
 
 # Sources
 CHANNEL_RTL ?= $(sort $(wildcard $(NEMAN_ROOT)/rtl/channel/*.sv))

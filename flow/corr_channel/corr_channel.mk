@@ -9,10 +9,11 @@ CHANNEL_RESULTS := $(CHANNEL_WORK)/results/ihp-sg13g2/corr_channel/base
 CHANNEL_RTL ?= $(sort $(wildcard rtl/channel/*.sv))
 ORFS_VARS_corr_channel := CHANNEL_RTL=$(CHANNEL_RTL)
 
-# ORFS steps of one stage depend on each other by order alone, so they run one at a time
+# ORFS steps of one stage depend on each other by order alone, so they run one at a time.
+# The thread count is fixed, so that a run repeats whatever the machine's core count.
 ORFS_corr_channel = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CHANNEL_ROOT)/$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_ROOT)/$(CHANNEL_WORK) \
-	NUM_CORES=$(NUM_CORES) CHANNEL_RTL="$(addprefix $(CHANNEL_ROOT)/,$(CHANNEL_RTL))"
+	NUM_CORES=8 CHANNEL_RTL="$(addprefix $(CHANNEL_ROOT)/,$(CHANNEL_RTL))"
 
 # Inputs of each stage
 CHANNEL_SETTINGS := $(CHANNEL_CONFIG) flow/common/settings.mk
@@ -61,7 +62,7 @@ channel-check-bad: channel-place
 	sed -e 's|^include .*settings.mk)$$|include $(CHANNEL_ROOT)/flow/common/settings.mk|' \
 		-e 's|^export PIN_EDGE = .*|export PIN_EDGE = west|' $(CHANNEL_CONFIG) > $(CHANNEL_WORK)/check_bad/config.mk
 	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CHANNEL_ROOT)/$(CHANNEL_WORK)/check_bad/config.mk \
-		WORK_HOME=$(CHANNEL_ROOT)/$(CHANNEL_WORK) NUM_CORES=$(NUM_CORES) \
+		WORK_HOME=$(CHANNEL_ROOT)/$(CHANNEL_WORK) NUM_CORES=8 \
 		CHANNEL_RTL="$(addprefix $(CHANNEL_ROOT)/,$(CHANNEL_RTL))" \
 		run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad
 
