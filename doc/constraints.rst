@@ -55,20 +55,20 @@ to maximum. The numbers in parentheses refer to the exception tables below.
 =============================  ============================  =========  ========================  =====================
 interface                      ports                         clock      func                      shift
 =============================  ============================  =========  ========================  =====================
-L1 samples                     ``l1_i``, ``l1_q``,           l1_clk     in 0 to 24.0, pin         bounded (9)
+L1 samples                     ``l1_i``, ``l1_q``,           l1_clk     in 0 to 24.0, pin         in 0 to 16.0, pin
                                ``l1_valid``
-L5 samples                     ``l5_i``, ``l5_q``,           l5_clk     in 0 to 10.0, pin         bounded (9)
+L5 samples                     ``l5_i``, ``l5_q``,           l5_clk     in 0 to 10.0, pin         in 0 to 16.0, pin
                                ``l5_valid``
-aiding                         ``aid_data``, ``aid_valid``   core_clk   in 0 to 4.3, mean         bounded (9)
-register port and map stream   ``reg_req``, ``reg_we``,      host_clk   in 0 to 10.0, pin         bounded (9)
+aiding                         ``aid_data``, ``aid_valid``   core_clk   in 0 to 4.3, mean         bounded (7)
+register port and map stream   ``reg_req``, ``reg_we``,      host_clk   in 0 to 10.0, pin         in 0 to 16.0, pin
                                ``reg_addr``, ``reg_wdata``,
                                ``map_ready``
 register port and map stream   ``reg_ack``, ``reg_rdata``,   host_clk   out 0 to 10.0, pin        out 0 to 16.0, pin
                                ``map_data``, ``map_valid``,
                                ``map_last``
-scan chains                    ``scan_in``, ``scan_out``     chain's    in and out 0 to 40% of    in and out 0 to 16.0,
-                                                             clock      the period, mean, setup   pin
-                                                                        not timed (7, 8)
+scan chains                    ``scan_in``, ``scan_out``     chain's    in 0 to 10% and out 0     in and out 0 to 16.0,
+                                                             clock      to 40% of the period,     pin
+                                                                        mean
 test controls                  ``scan_en``, ``test_mode``    core_clk   in 0 to 3.478, pin,       in 0 to 16.0, pin,
                                                                         held at 0                 held at 1
 resets                         ``core_rst_n``,               own clock  in 0, bounded (6)         in 0, bounded (6)
@@ -146,10 +146,10 @@ path, a minimum delay, a clock group or a disabled arc. The partition has no
 crossing, and its only exceptions are its case analyses in ``shift``.
 
 Endpoint counts are sign-off's record at the slow corner, in each mode where
-the exception applies: rows 1 to 6 of neman_corr-7, and row 7 of a timing run
-with these constraints on the database of neman_corr-9
+the exception applies: rows 1 to 6 of neman_corr-7, and row 7 of
+neman_corr-10, the first full run with these constraints
 (``runs/signoff_runs.rst``). Sign-off counts each command on its own, so a
-bound and its hold cut count the same endpoints twice. On neman_corr-9 its
+bound and its hold cut count the same endpoints twice. On neman_corr-10 its
 total of 13,842 excepted endpoints is 2 x 329 = 658 in ``func`` and
 2 x 6,592 = 13,184 in ``shift`` (rows 1 to 7; the reset ports reach 6,209
 endpoints there). Case analysis is not in that record. For it we give the pins
@@ -306,15 +306,18 @@ arrival, which the padded chains meet (at 20% five heads missed by up to
 0.39 ns), the tails the 40% they had, and the sample and host inputs their
 ``shift`` budget of 0 to 16 ns from their clocks at the pins, whose capture
 flops already carry the hold padding of the ``func`` budgets from the same
-pins. The timing checks of sign-off pass with these constraints on the
-database of neman_corr-9 (``runs/signoff_runs.rst``); a full run on them is
-still to come.
+pins. neman_corr-10, the first full run with these constraints, passes every
+timing check of sign-off with them (``runs/signoff_runs.rst``).
 
 Row 7 stands outside a crossing, against the specification. It stays for now
 and is listed in ``signoff/pending`` under ``scan_func_exceptions``. It would go
 once the aiding inputs met hold against the tree in ``shift``, which needs
 about 4.6 ns of delay on each, more than their ``func`` budget leaves, or once
 a design change held them apart from the scan flops' D pins while shifting.
+A trial of such a change (the aiding pin register blocked by ``scan_en``)
+removed both commands of row 7 and met timing, but its layout left one map
+SRAM data net over its slew limit (``runs/signoff_runs.rst``), so it is not
+in the design yet.
 Row 8 is read by the flow alone and never reaches sign-off. We take the case
 analyses (rows 9 to 11) as the definition of the
 two modes that the specification names, so they are not listed in

@@ -609,14 +609,20 @@ In ``shift`` the scan inputs may change at the clock pin (input delay 0), while 
 head in ``u_ch0`` is clocked about 2.8 ns later. Every head therefore needs about
 3 ns of hold delay. A sg13g2_dlygate4sd3_1 gives about 0.6 to 0.7 ns at the slow
 corner, so four or five go in front of each head, about 100 over the 23 chains
-(DR-14). No other input needs them, because with ``scan_en`` at 1 no functional
-input reaches a flop in ``shift``.
+(DR-14).
+
+The functional inputs reach their capture flops in ``shift`` too, because the
+library's hold check on a scan flop's D pin has no condition on its scan
+enable. The sample and host inputs are timed from their clocks at the pins in
+both modes, so the hold padding of their ``func`` budgets covers ``shift``. The
+aiding inputs count from the mean register arrival in ``func`` and would need
+about 4.6 ns of padding in ``shift``, so they are bounded there instead (row 7
+of the exceptions in :doc:`constraints`).
 
 In ``func`` the chains do not shift, and a head reaches only the scan data input
-of its first flop, which the scan mux does not select while ``scan_en`` is low.
-Its padding could not also meet a one-cycle budget from the mean arrival, so
-setup from the heads is not timed in ``func``, nor setup to the tails, while
-hold stays timed. ``make check-scan-paths`` proves on both routed levels that
+of its first flop. The heads are timed with 10% of core_clk's period from the
+mean register arrival, which the padded chains meet, and the tails with 40% of
+their chain clock's period. ``make check-scan-paths`` proves on both routed levels that
 every head reaches scan data inputs alone, that every tail is driven by one
 scan flop alone and that every scan enable comes from ``scan_en``.
 
