@@ -10,8 +10,10 @@ constraints in :doc:`constraints`.
 
 Every figure here comes from the routed top of run neman_corr-9 and the routed
 partition of run corr_channel-10 (release 1.0, commit 118f797), unless another
-run is named. The partition is signed off on corr_channel-10. The top is not
-signed off, and what is still open is listed at the end. Coordinates are in um, with the origin at the block's
+run is named. Release 1.1 (commit 2bd8b6d) rebuilt both levels from a clean
+checkout as neman_corr-10 and corr_channel-11, which repeat every figure below,
+and both levels are signed off on them. What is still open is listed at the
+end. Coordinates are in um, with the origin at the block's
 southwest corner and the block in R0.
 
 Outline and keep-outs
@@ -332,10 +334,11 @@ Exceptions
 Every exception, with its reason and proof, is listed in :doc:`constraints`,
 "Exceptions". Rows 1 to 6 bound the crossings and the reset ports at 8.0 ns.
 Row 7 (the aiding inputs' bound in ``shift``) lies outside a crossing and
-stays open (see below), and rows 9 to 11 are the case analyses that set the two
-modes. Release 1.0 (commit 118f797) still carries the older constraints, in
-which the scan heads and tails were cut in ``func`` and all functional inputs
-bounded in ``shift``; the stand-alone SDC of its views carries those. An SoC timing run on the netlists
+stays open (see below), row 8 is read by the flow alone, and rows 9 to 11 are
+the case analyses that set the two modes. Release 1.0 (commit 118f797) still
+carried older constraints, in which the scan heads and tails were cut in
+``func`` and all functional inputs bounded in ``shift``. Release 1.1 carries
+the table as it stands. An SoC timing run on the netlists
 and the extraction must read the stand-alone SDC of each mode, which carries
 all of them, or the crossings are timed as ordinary paths and fail. The Liberty
 views hold the crossings inside the model.
@@ -377,22 +380,19 @@ cells' -40 C.
 Open items and estimates
 ------------------------
 
-The figures in these notes are from neman_corr-9 and corr_channel-10 unless
-another run is named. The partition passed every sign-off check on
-corr_channel-10 and its release run. On neman_corr-9 the top met timing and
-every electrical, clock and power check and LVS, but failed routing and DRC,
-so it is not signed off. The open items, from the README's status table and
+Both levels pass every sign-off check in the release runs of release 1.1
+(corr_channel-11 and neman_corr-10). On neman_corr-9 the top had failed
+routing and DRC, because its repair round wrote its database after an extra
+extraction, which lost about 56,000 wire shapes; neman_corr-10 writes first
+and is clean. The open items, from the README's status table and
 ``signoff/pending``:
 
 =========================================  =============================================  ==================
 item                                       figure                                         run
 =========================================  =============================================  ==================
-routing at the top                         9,715 minimum-area and 3 spacing markers of    neman_corr-9
-                                           the router's checker in the final database
-DRC at the top                             one M2.b space of Metal2 at (922.65, 478.19)   neman_corr-9
-exceptions outside a crossing              row 7 of :doc:`constraints`                    neman_corr-9
-placed cells                               210,064 against about 83,500                   corr_channel-10,
-                                                                                          neman_corr-9
+exceptions outside a crossing              row 7 of :doc:`constraints`                    neman_corr-10
+placed cells                               210,064 against about 83,500                   corr_channel-11,
+                                                                                          neman_corr-10
 =========================================  =============================================  ==================
 
 Some checks have not been run on these databases or ran only in part:

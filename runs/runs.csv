@@ -28,3 +28,6 @@ corr_channel-9,signoff,0.116,0.000,0.073,0,0,741828,42462
 neman_corr-8,signoff,-0.064,-0.110,0.107,0,0,814618,40198
 corr_channel-10,signoff,0.116,0.000,0.073,0,0,741828,42462
 neman_corr-9,signoff,0.038,0.000,0.111,0,1,814927,40216
+corr_channel-11,signoff,0.116,0.000,0.073,0,0,741828,42462
+neman_corr-10,signoff,0.038,0.000,0.111,0,0,814927,40216
+neman_corr-trial-aid,signoff,0.121,0.000,0.106,0,0,829994,41221

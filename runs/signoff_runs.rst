@@ -6,6 +6,124 @@ at each level and then every own check with its bad-input run. Each run here
 was made in a fresh clone whose ``build/`` was a link to a new, empty folder
 under /var/cache, with ``SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``.
 
+One invocation at f0aa89e (corr_channel-11, neman_corr-10)
+----------------------------------------------------------
+
+One ``make signoff`` from an empty build folder at f0aa89e, the first full run
+with the repair round that writes its database before its record extraction
+(efbda03) and with the scan constraints of cfee8d2. It started at 03:08 and ran
+to its end without a stop or a restart. A second top flow ran beside it from
+04:00 to 06:10 (the trial below), so the repair round took 65 min here
+against 47 min alone:
+
+=======================================  ===========  =======
+step                                     ended        elapsed
+=======================================  ===========  =======
+partition, synthesis to views            03:49        41 min
+top, synthesis to routing                04:27        1 h 19
+partition sign-off (beside the top)      04:46        1 h 38
+top, repair round (two rounds)           05:32        2 h 24
+top, final stage                         05:36        2 h 28
+top sign-off                             06:12        3 h 04
+own checks and their bad-input runs      06:32        3 h 24
+=======================================  ===========  =======
+
+Every stage repeated corr_channel-10 and neman_corr-9 to the last printed
+digit, up to the repair round's last route: the same 42,462 and 40,216 placed
+cells, the same clock figures and the same repair lines, ending in::
+
+    [INFO FLW-0960] eco second round routed: setup 0.036 ns, hold 0.112 ns, slew 0, capacitance 193
+
+Partition, corr_channel-11: **SIGNOFF PASS**, 28 checks, with the kit's extra
+rules and LVS, at the figures of corr_channel-10.
+
+Top, neman_corr-10. Routing and DRC, which failed on neman_corr-9, now pass::
+
+    PASS  routing      6 of 7 items passed, 660 s
+            fail pending/*: nothing fails under the pending row neman_corr:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 1871 s
+            fail pending/*: nothing fails under the pending row neman_corr:drc: remove the row
+    SIGNOFF FAIL neman_corr (not signed off): 27 passed; failed: routing, drc; not applicable: lock, frozen, rebuilt, faults, record
+
+Each failed only on its own bookkeeping: the router's checker found no
+marker (``router_violations`` 0) and the main deck none (``drc_violations``
+0), so the two pending rows that this commit carried had nothing under them.
+Every other check passed: setup +0.038 ns (func, slow), hold +0.111 ns (fast),
+shift setup +1.615 ns, no electrical miss, LVS clean, IR drop 0.193%. With the
+scan constraints of cfee8d2, sign-off counts 18 exceptions and 13,842 excepted
+endpoints (20 and 14,026 on neman_corr-9), as the timing trial below had
+found. The own checks repeated neman_corr-9's figures, and all 12 bad-input
+runs failed as they must. ``make signoff`` ended with ``make signoff:
+failed: signoff-top`` after 3 h 24 min (204 min wall time, 1,143 min of user
+time, 10.9 GB peak).
+
+The two rows left ``signoff/pending`` in commit 2bd8b6d, which changes
+nothing else that a check or the flow reads. ``signoff run --release`` then
+ran at 2bd8b6d on this run's databases, each level with its own ``--out``:
+
+::
+
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS corr_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  routing      6 of 6 items passed, 590 s
+    PASS  drc          3 of 3 items passed, 2103 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS neman_corr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both levels are signed off at release. The top's release run took 35 min and
+the partition's 14 min, side by side. The top's DRC ran the kit's main rules,
+as a release does above 10,000 cells, and treated the partition as the black
+box that its own report, with the extra rules, had passed. The routed picture
+drawn from neman_corr-10 is byte for byte the one of neman_corr-9.
+
+Trial: aiding inputs blocked by ``scan_en``
+-------------------------------------------
+
+The last exception outside a crossing is the bound and hold cut on the 65
+aiding inputs in ``shift`` (row 7 in ``doc/constraints.rst``). This trial
+tested the design change that would replace it. In a copy of the repository
+at f0aa89e, ``aid_in``'s pin register took ``aid_valid && !scan_en`` and
+``aid_data & {64{!scan_en}}``, so that with ``scan_en`` held at 1 no aiding
+input reaches a flop, and the aiding inputs got the shift budget of the other
+inputs (0 to 16 ns from the pin) in place of the bound and the cut. The
+function checks of sign-off passed on the changed RTL (design, bench,
+coverage, mutants at 90%). The top was then built with ``make top-final``
+from the partition views of corr_channel-11, beside the run above, and
+signed off with that partition's report (trial, not a run of the committed
+files):
+
+==========================  ===============  ===============
+figure                      neman_corr-10    trial
+==========================  ===============  ===============
+synthesised cells           27,473           27,516
+leaf nets padded (round 1)  729 (1,130       918 (1,955
+                            cells)           cells)
+placed cells                40,216           41,221
+cell area (um2)             814,927          829,994
+setup, func slow (ns)       +0.038           +0.121
+hold, fast (ns)             +0.111           +0.106
+exceptions                  18               16
+excepted endpoints          13,842           13,722
+electrical                  pass             one net over
+==========================  ===============  ===============
+
+::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_map/g_mem[5].u_map/u_macro/A_DIN[16] 0.6104 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_map/mem_capture[158]$_DFF_PN0_/Q 318.7 fF (at most 300)
+    SIGNOFF FAIL neman_corr (not signed off): 28 passed; failed: electrical, record
+
+The change removes both commands of row 7 and meets timing in both modes, but
+the layout it gave misses on one net: the capture register
+``u_map/mem_capture[158]`` drives 318.7 fF to the data input of map SRAM 5.
+The repair round's second pass had left no slew miss before its route and one
+after it (``eco second round routed: setup 0.118 ns, hold 0.109 ns, slew 1``),
+so the route lengthened the net past what the round had buffered. The record
+check failed only because the trial compared with the figures of the
+committed run. The own checks were not run on the trial. The change is not
+committed, and row 7 stays in ``signoff/pending``. A repair round that checks
+the routed net lengths again, or a third round, would be the next step.
+
 One invocation at 118f797 (corr_channel-10, neman_corr-9)
 ----------------------------------------------------------
 
@@ -104,9 +222,22 @@ x = 870.399 um), counted up to the deck's cap of 4,096, inside the outline of
 databases (the same file, (0, 2532.6) R0 for ``u_ch0``), and the trial's GDS
 is 5.2 MB larger than the run's (146.8 against 141.6 MB). Its final stage was
 run by hand (``do-finish do-gds`` with the stage's settings), not by make. The
-cause has not been traced. The trial is a copy, not a run from the committed
-files: the routing fix stands in the flow at commit efbda03, and the next
-``make signoff`` is its proof, DRC included.
+trial is a copy, not a run from the committed files: the routing fix stands in
+the flow at commit efbda03, and the next ``make signoff`` is its proof, DRC
+included.
+
+Both differences were traced later by reading the two GDS files with KLayout.
+The off-grid shapes are the same in both: they lie in
+``RM_IHPSG13_1P_BLDRV`` inside the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+in the partition (the first at x = 871.001 um). The run's sign-off treated the
+partition as a black box, because the partition's report beside it had
+passed, while the trial's output folder held no partition report, so its DRC
+read the partition and the kit's SRAM inside it. The extra 5.2 MB are wires:
+the top cell of the trial's GDS holds 209,180 Metal2, 101,316 Metal3 and
+20,198 Metal4 shapes, against 162,177, 94,068 and 18,190 in the run's. The
+database written after the record extraction had lost about 56,000 shapes on
+Metal2 to Metal4, which fits the checker's 9,715 minimum-area markers. The
+lost shapes were counted, not read one by one.
 
 Trial of the scan constraints (commit cfee8d2). ``signoff run --only timing``
 on this run's top, from a copy of the repository with the new constraints, in

@@ -1,9 +1,12 @@
-Hand-off views of release 1.0
-=============================
+Hand-off views of releases 1.0 and 1.1
+======================================
 
 ``make views`` (``handoff.mk``) in the clone of commit 118f797, after its
 ``make signoff``, on the databases of corr_channel-10 and neman_corr-9 and
-sign-off's extraction of each. The views themselves are not committed. Lines
+sign-off's extraction of each. The same target in the clone of release 1.1
+(commit 2bd8b6d, databases of corr_channel-11 and neman_corr-10) printed the
+same lines to the last digit, apart from the seconds in parentheses, in
+11 min; its ``make views-bad`` failed as below. The views themselves are not committed. Lines
 below are the target's own.
 
 Partition::
@@ -66,9 +69,10 @@ first lines of the slow corner). The view differs by at most 0.079 ns at slow,
     slow   register port  reg_wdata[31]  host_clk  input setup             0.834    0.898   +0.064
     slow   register port  reg_wdata[31]  host_clk  input hold             -0.698   -0.758   -0.060
 
-The top's views were written from neman_corr-9, whose database fails sign-off's
-routing check (``runs/signoff_runs.rst``); its GDS passes LVS and all but one
-rule of the main DRC deck.
+The release 1.0 views were written from neman_corr-9, whose database fails
+sign-off's routing check (``runs/signoff_runs.rst``); its GDS passes LVS and
+all but one rule of the main DRC deck. The release 1.1 views come from
+neman_corr-10, which is signed off.
 
 ``make views-bad`` on the same views::
 

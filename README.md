@@ -12,64 +12,51 @@ the flat top `neman_corr`.
 
 ![neman_corr routed](runs/neman_corr_routed.png)
 
-The picture is the routed top (run `neman_corr-9`): the L-shaped outline with
+The picture is the routed top (run `neman_corr-10`): the L-shaped outline with
 the front end's notch in the northeast, the four partitions in the two arms and
 the map SRAMs in facing rows in the southwest, with the top logic between them
 and up the bend column.
 
 ## Status
 
-Release 1.0 is commit `118f797`. From a clean checkout of it, one
-`make signoff` ran from an empty build folder to its end (3 h 24 min,
-`runs/signoff_runs.rst`), followed by `signoff run ... --release` at each
-level.
+Both levels are **signed off**. Release 1.1 is commit `2bd8b6d`. One
+`make signoff` from a clean checkout at `f0aa89e`, with an empty build folder,
+built both levels and ran every check (3 h 24 min, `runs/signoff_runs.rst`).
+`2bd8b6d` only takes the top's routing and DRC rows out of `signoff/pending`,
+which that run had found with nothing under them, and records its figures.
+`signoff run --release` then ran at `2bd8b6d` on the run's databases:
 
-The partition is **signed off**: run `corr_channel-10` ends in SIGNOFF PASS
-(28 checks, DRC with the kit's extra rules and LVS among them), and its
-release run in SIGNOFF PASS (29 checks, the record check among them).
+- `corr_channel-11`: SIGNOFF PASS (28 checks, DRC with the kit's extra rules
+  and LVS among them), and SIGNOFF PASS at `--release` (29 checks).
+- `neman_corr-10`: SIGNOFF PASS at `--release` (30 checks, routing, DRC, LVS
+  and the record check among them). `make signoff` itself had ended in
+  SIGNOFF FAIL at `f0aa89e` (27 passed), only because the two rows were
+  still pending with nothing under them.
+- Every own check passes on these databases, and each one failed on its bad
+  input.
 
-The top is **not signed off**. On run `neman_corr-9` it meets timing at every
-corner in both modes (setup +0.038 ns, hold +0.111 ns), with every electrical,
-clock, crossing, power, LVS and bench check passing, but sign-off fails its
-routing and DRC checks: the router's checker finds some 9,700 minimum-area
-markers on Metal2 to Metal4 in the final database, and the main DRC deck one
-Metal2 space, where the repair round's last route had ended clean. The round
-extracted its routed database once more, for its record, before writing it,
-and the database written after that extraction is the one that carries the
-markers; the round now writes first (commit `efbda03`). On a copy of this
-run's top, the round with the write first gave 0 markers where the run had
-thousands and passed sign-off's routing check, but that copy's GDS, streamed
-by a final stage run by hand, failed DRC on metal1_pin shapes off the 5 nm
-grid inside `u_ch0`, which the run's GDS did not have; that cause is not
-traced. No full run has been made on the fix yet. The run's slack check also
-failed, only because `signoff/pending` still carried the setup row of
-`neman_corr-8`, under which nothing failed; the row is gone. The top's
-release run ended the same way: SIGNOFF FAIL, 27 checks passed, routing, DRC
-and slack failed.
-
-Every own check passes on `neman_corr-9` with `corr_channel-10`, and each
-failed on its bad input. Figures come from `runs/signoff_runs.rst` and
-`runs/signoff.csv`, at commit `118f797`.
+The top's DRC runs the kit's main rules only, as a release does above 10,000
+cells. Figures come from `runs/signoff_runs.rst` and `runs/signoff.csv`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clock, channel | 115 MHz (8.695 ns) | setup +0.116 ns, hold +0.073 ns, both modes and all corners | corr_channel-10 | met |
-| clock, top | 8.695 ns | setup +0.038 ns (func, slow), hold +0.111 ns (fast), shift setup +2.550 ns | neman_corr-9 | met |
-| routing and DRC, top | kit decks, no waiver | 9,715 minimum-area and 3 spacing markers in the database; 1 M2.b space in the GDS | neman_corr-9 | open |
-| DRC, LVS, channel | kit decks, no waiver | clean, the kit's extra rules included | corr_channel-10 | met |
-| LVS, top | no waiver | clean | neman_corr-9 | met |
-| electrical, top | Liberty limits | no slew, capacitance or fanout miss | neman_corr-9 | met |
-| partition boundary | the partition's port context | 732 of 732 pins within it | neman_corr-9 | met |
-| flat timing | no negative slack, every corner and mode | worst setup +0.038 ns, worst hold +0.066 ns (fast) | neman_corr-9 with corr_channel-10 | met |
-| insertion | at most 5.1 ns | 4.637 ns | neman_corr-9 | met |
-| skew, block and partition | 0.8 ns, 0.5 ns | 0.638 ns, 0.374 ns | neman_corr-9, corr_channel-10 | met |
-| regional gate spread | 150 ps | 0 ps (0.903 to 0.904 ns at all six) | neman_corr-9 | met |
-| idle power | at most 18% of the workload's | 9.3% (13.4 of 144.0 mW) | neman_corr-9 | met |
-| scan chains | 4 per partition, 4 + 3 at the top | 23 chains, 26,488 flops shifted; path proof passes | own checks, neman_corr-9 | met |
-| placed cells | about 83,500 | 4 x 42,462 + 40,216 = 210,064 at the minimum `LAGS` of 24 | corr_channel-10, neman_corr-9 | missed |
-| partition utilisation | 52% | 52.06% | corr_channel-10 | met |
-| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm (1,636,879 um2, goal at most 1,637,000) | corr_channel-10 | grown, goal met |
-| outline side S | about 2.92 mm | 3.595 mm | neman_corr-9 | grown |
+| clock, channel | 115 MHz (8.695 ns) | setup +0.116 ns, hold +0.073 ns, both modes and all corners | corr_channel-11 | met |
+| clock, top | 8.695 ns | setup +0.038 ns (func, slow), hold +0.111 ns (fast), shift setup +1.615 ns | neman_corr-10 | met |
+| routing and DRC, top | kit decks, no waiver | no marker of the router's checker, main deck clean | neman_corr-10 | met |
+| DRC, LVS, channel | kit decks, no waiver | clean, the kit's extra rules included | corr_channel-11 | met |
+| LVS, top | no waiver | clean | neman_corr-10 | met |
+| electrical, top | Liberty limits | no slew, capacitance or fanout miss | neman_corr-10 | met |
+| partition boundary | the partition's port context | 732 of 732 pins within it | neman_corr-10 | met |
+| flat timing | no negative slack, every corner and mode | worst setup +0.038 ns, worst hold +0.066 ns (fast) | neman_corr-10 with corr_channel-11 | met |
+| insertion | at most 5.1 ns | 4.637 ns | neman_corr-10 | met |
+| skew, block and partition | 0.8 ns, 0.5 ns | 0.638 ns, 0.374 ns | neman_corr-10, corr_channel-11 | met |
+| regional gate spread | 150 ps | 0 ps (0.903 to 0.904 ns at all six) | neman_corr-10 | met |
+| idle power | at most 18% of the workload's | 9.3% (13.4 of 144.0 mW) | neman_corr-10 | met |
+| scan chains | 4 per partition, 4 + 3 at the top | 23 chains, 26,488 flops shifted; path proof passes | own checks, neman_corr-10 | met |
+| placed cells | about 83,500 | 4 x 42,462 + 40,216 = 210,064 at the minimum `LAGS` of 24 | corr_channel-11, neman_corr-10 | missed |
+| partition utilisation | 52% | 52.06% | corr_channel-11 | met |
+| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm (1,636,879 um2, goal at most 1,637,000) | corr_channel-11 | grown, goal met |
+| outline side S | about 2.92 mm | 3.595 mm | neman_corr-10 | grown |
 | sample latency | equal, at most 6 cycles | 4 cycles in every channel and band | RTL | met |
 | IR drop | 1.0% partition, 2.0% top | 0.098% partition, 0.193% top | both | met |
 | sample rate, workload | at least 57.25 MS/s | 57.288 MS/s | `neman_corr_tb +test=workload` | met |
@@ -83,19 +70,20 @@ unit in `doc/floorplan.rst` (176,661 synthesised cells against the plan's
 83,500). `LAGS` is therefore at its lowest accepted value, which is the value
 nearest the target.
 
-What is open stands in `signoff/pending`, one row each with its figure and
-reason: the top's routing and DRC misses, the aiding inputs' bound in `shift`
-(an exception outside a crossing), and the placed-cell count. The top's DRC
-runs the kit's main rules only, as a release does above 10,000 cells.
+Two items stay open in `signoff/pending`, each with its figure and reason.
+Neither is a check of the sign-off command, so they do not change its
+verdict. One is the placed-cell count above. The other is an exception
+outside a clock-domain crossing, which the specification does not allow: in
+`shift` the 65 aiding inputs carry a bound and a hold cut in place of port
+timing (row 7 in `doc/constraints.rst`). A trial that blocks the aiding pin
+register with `scan_en` removed it and met timing, but its layout left one
+map SRAM data net over its slew limit, so the change is not in the design
+yet (`runs/signoff_runs.rst`).
 
-Changes after `118f797`, not yet through a full run:
-- `efbda03`: the repair round writes its database before its record
-  extraction (the routing miss above).
-- `cfee8d2`: the scan heads and tails are timed in `func` without cuts (heads with 10% of
-  core_clk's period from the mean arrival), and the sample and host inputs
-  carry their `shift` budget; only the aiding inputs keep a bound outside a
-  crossing. Sign-off's timing checks pass with these constraints on
-  neman_corr-9's database (18 exceptions, 13,842 excepted endpoints).
+Changes after `2bd8b6d`, not yet through a full run: the partition's flow
+passes its thread count (8, as every run so far used) on the flow's command
+line, where the configuration's 12 had been overridden, and documents and
+records.
 
 Known weaknesses, not yet acted on:
 - Synthesis merged the per-channel copies of the broadcast register (c1) in
@@ -106,12 +94,14 @@ Known weaknesses, not yet acted on:
   estimator's gate shares the maps' enable register.
 - The stricter antenna deck finds two SRAM inputs at ratios of 207.5 and 200.8
   on neman_corr-9, under the 220 that may stand (`runs/antenna_strict.rst`).
+  It has not been run on neman_corr-10, whose cells and routes repeat
+  neman_corr-9's apart from the wires that run lost.
 - The trunk report (`make trunk-report`) reads the partitions' trees from their
   views with an ideal clock edge, while `make check-clock` drives `clk` through
   the specification's sg13g2_buf_4, so the two read block skew 0.552 and
   0.638 ns on the same layout.
 - The repair round's own figures are optimistic for the wires it adds: on
-  neman_corr-9 its second round read +0.172 ns of setup before routing and
+  neman_corr-10 (as on neman_corr-9) its second round read +0.172 ns of setup before routing and
   +0.036 ns after (sign-off: +0.038 ns).
 
 ## Layout of the repository
@@ -168,6 +158,6 @@ sign-off beside the top's flow; from an empty build folder it took about
 ## RTL freeze
 
 The RTL is frozen at commit `c7a9a98`, the last change to `rtl/`. Every run
-since then (corr_channel-7 to -10, neman_corr-5 to -9) is built from it. From
+since then (corr_channel-7 to -11, neman_corr-5 to -10) is built from it. From
 here on an RTL change needs a reason from a report, a review or a failing test,
 and the commit that makes it names that reason.
