@@ -414,5 +414,5 @@ Some figures rest on an estimate or a model:
   the partition's abstract gives no gate area. DRC and LVS at the top take the
   partitions and the SRAMs as black boxes. The partition passed both on its
   own on corr_channel-10, with the kit's extra DRC rules. The stricter antenna
-  deck found two SRAM inputs at 207.5 and 200.8 on neman_corr-9, under the
+  deck found two SRAM inputs at 207.9 and 201.2 on neman_corr-10, under the
   220 that may stand.

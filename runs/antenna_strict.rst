@@ -56,3 +56,21 @@ The gates were located from the markers' positions, (256.28, 958 to 960) um
 and (391.16, 766 to 768) um, against the instances' outlines in the database.
 The ratios are the report's ``sum_m1_*`` values.
 
+
+neman_corr-10
+-------------
+
+The same deck on the final GDS of neman_corr-10, release 1.1 (32 minutes on
+one core). It flags the same two SRAM inputs, at the same places, with the
+same 16 markers. Both ratios are a little higher than on neman_corr-9,
+because the Metal3 ratio of the first rose from 31.86 to 32.29 and that of
+the second from 0.30 to 0.73. That run's database had lost wire shapes, and
+neman_corr-10 has them back (``runs/signoff_runs.rst``). Nothing is above
+220, so no fix was made.
+
+==============================================  ======================  =========
+instance                                        first flagged layer     ratio
+==============================================  ======================  =========
+``u_map/g_mem[6].u_map/u_macro`` (SRAM input)   Metal3                  207.9
+``u_map/g_mem[4].u_map/u_macro`` (SRAM input)   Metal5                  201.2
+==============================================  ======================  =========

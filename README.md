@@ -92,10 +92,8 @@ Known weaknesses, not yet acted on:
   partition. Timing and the boundary check pass, with the repair round's
   buffers on those nets. It also merged `est_en` into `maps_en`, so the
   estimator's gate shares the maps' enable register.
-- The stricter antenna deck finds two SRAM inputs at ratios of 207.5 and 200.8
-  on neman_corr-9, under the 220 that may stand (`runs/antenna_strict.rst`).
-  It has not been run on neman_corr-10, whose cells and routes repeat
-  neman_corr-9's apart from the wires that run lost.
+- The stricter antenna deck finds two SRAM inputs at ratios of 207.9 and 201.2
+  on neman_corr-10, under the 220 that may stand (`runs/antenna_strict.rst`).
 - The trunk report (`make trunk-report`) reads the partitions' trees from their
   views with an ideal clock edge, while `make check-clock` drives `clk` through
   the specification's sg13g2_buf_4, so the two read block skew 0.552 and
