@@ -91,21 +91,14 @@ if {$mode eq "func"} {
     set_output_delay -clock host_clk -max 16.0 $host_outputs
     set_output_delay -clock host_clk -min 0.0 $host_outputs
 
-    # The sample and host inputs, 40% of the shift period from their own clocks at
-    # the pins. Their capture flops carry the hold padding of the functional
-    # budgets, which count from the same pins.
-    foreach {inputs clock} [list $l1_inputs l1_clk $l5_inputs l5_clk $host_inputs host_clk] {
+    # The sample, aiding and host inputs, 40% of the shift period from their own clocks
+    # at the pins. The sample and host capture flops carry the hold padding of the
+    # functional budgets, which count from the same pins. The aiding pin register is
+    # blocked by scan_en, so its inputs reach no flop here.
+    foreach {inputs clock} [list $l1_inputs l1_clk $l5_inputs l5_clk $aid_inputs core_clk $host_inputs host_clk] {
         set_input_delay -clock $clock -max 16.0 $inputs
         set_input_delay -clock $clock -min 0.0 $inputs
     }
-
-    # With scan_en high every flop takes SCD, so no aiding input is captured and
-    # the tester holds them. They are bounded like asynchronous inputs, because the
-    # library's hold check on a scan flop's D has no condition on SCE and would ask
-    # for some 4.6 ns of delay from the pin against the tree, which their
-    # functional budget of 4.3 ns from the mean arrival could not then meet.
-    set_max_delay 8.0 -ignore_clock_latency -from $aid_inputs
-    set_false_path -hold -from $aid_inputs
 }
 
 # scan chains and test controls

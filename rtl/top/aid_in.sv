@@ -8,6 +8,7 @@
 module aid_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [63:0] aid_data,
     input  logic        aid_valid,
@@ -70,13 +71,16 @@ module aid_in (
     logic [31:0]     work_value;
 
     // pin register
+    // The inputs are blocked while scan_en is high, so that no aiding pin reaches a flop in
+    // shift. Their budget counts from the mean register arrival, and shift times every port
+    // from the clock pin, where their hold would need some 4.6 ns of delay.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pin_valid <= 1'b0;
             pin_data <= '0;
         end else begin
-            pin_valid <= aid_valid;
-            pin_data <= aid_data;
+            pin_valid <= aid_valid && !scan_en;
+            pin_data <= aid_data & {64{!scan_en}};
         end
     end
 

@@ -358,6 +358,7 @@ module neman_corr #(
     aid_in u_aid (
         .clk        (core_clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .aid_data   (aid_data),
         .aid_valid  (aid_valid),
         .res_valid  (aid_res_valid),
