@@ -110,7 +110,21 @@ proc eco_over_limit {report} {
     }
     return $over
 }
-set over [eco_over_limit $::env(REPORTS_DIR)/5_4_eco_drivers.rpt]
+# The nets of a round: each over a limit, and at the top those of weak drivers
+# over 90% of the limits and map SRAM outputs over 90% of their pins' limit.
+# The second round reads them again, since the first round routes every net
+# anew: a capture flop's net read 230 fF (258 fF at the slow corner) before the
+# first round and 275 fF after it, and sign-off found 318.7 fF against 300 in
+# the trial that blocks the aiding inputs with scan_en.
+# Each call starts from the library's own limits: the scaled checks below leave
+# a design limit set, which the tighter of it and a pin's own limit replaces,
+# and a design limit above every pin's lets the pins' limits bind again.
+proc eco_limits {stem} {
+if {[env_var_exists_and_non_empty ECO_LIMIT_SCALE]} {
+    set_max_transition 1000 [current_design]
+    set_max_capacitance 1000 [current_design]
+}
+set over [eco_over_limit $::env(REPORTS_DIR)/${stem}_drivers.rpt]
 
 # At the top, single-strength drivers are also taken from 90% of the limits
 # (ECO_LIMIT_SCALE), since sign-off's extraction of the new wires is not known
@@ -118,7 +132,7 @@ set over [eco_over_limit $::env(REPORTS_DIR)/5_4_eco_drivers.rpt]
 if {[env_var_exists_and_non_empty ECO_LIMIT_SCALE]} {
     set_max_transition [expr {$::env(ECO_LIMIT_SCALE) * 2.5074}] [current_design]
     set_max_capacitance [expr {$::env(ECO_LIMIT_SCALE) * 0.300}] [current_design]
-    dict for {name net} [eco_over_limit $::env(REPORTS_DIR)/5_4_eco_drivers_scaled.rpt] {
+    dict for {name net} [eco_over_limit $::env(REPORTS_DIR)/${stem}_drivers_scaled.rpt] {
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [string match *_1 [[[$driver getInst] getMaster] getName]]} {
             dict set over $name $net
@@ -133,7 +147,7 @@ if {[env_var_exists_and_non_empty ECO_LIMIT_SCALE]} {
 if {[env_var_exists_and_non_empty ECO_MACRO_CAP]} {
     set_max_capacitance $::env(ECO_MACRO_CAP) [current_design]
     set macro_nets 0
-    dict for {name net} [eco_over_limit $::env(REPORTS_DIR)/5_4_eco_drivers_macro.rpt] {
+    dict for {name net} [eco_over_limit $::env(REPORTS_DIR)/${stem}_drivers_macro.rpt] {
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]
                 && [[[$driver getInst] getMaster] getName] ne $::env(PARTITION_CELL)} {
@@ -144,6 +158,9 @@ if {[env_var_exists_and_non_empty ECO_MACRO_CAP]} {
     utl::info FLW 968 "eco: $macro_nets memory output nets over [expr {1000 * $::env(ECO_MACRO_CAP)}] fF"
     set_max_capacitance [expr {[env_var_exists_and_non_empty ECO_LIMIT_SCALE] ? $::env(ECO_LIMIT_SCALE) * 0.300 : 0.300}] [current_design]
 }
+return $over
+}
+set over [eco_limits 5_4_eco]
 
 # Top nets into the partitions: the partition is signed off with its inputs on
 # the specification's driver and 0.6 pF, about 0.96 ns of transition at the slow
@@ -353,12 +370,13 @@ if {[env_var_equals ECO_ROUNDS 2]} {
     eco_figures "second round before"
     set before [eco_snapshot]
     global_route -start_incremental
+    set over [eco_limits 5_4_eco2]
+    set far [dict create]
     if {[env_var_exists_and_non_empty ECO_PARTITION_SLEW]} {
-        set over [dict create]
         set far [eco_partition_inputs over]
-        eco_buffer_at_driver $over eco2_drive
-        eco_buffer_halfway $far eco2_half
     }
+    eco_buffer_at_driver $over eco2_drive
+    eco_buffer_halfway $far eco2_half
     eco_repair_timing
     eco_figures "second round repaired"
     eco_route "second round" [eco_legalise $before] 5_4_eco2
