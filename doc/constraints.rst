@@ -59,7 +59,8 @@ L1 samples                     ``l1_i``, ``l1_q``,           l1_clk     in 0 to 
                                ``l1_valid``
 L5 samples                     ``l5_i``, ``l5_q``,           l5_clk     in 0 to 10.0, pin         in 0 to 16.0, pin
                                ``l5_valid``
-aiding                         ``aid_data``, ``aid_valid``   core_clk   in 0 to 4.3, mean         bounded (7)
+aiding                         ``aid_data``, ``aid_valid``   core_clk   in 0 to 4.3, mean         in 0 to 16.0, pin,
+                                                                                                  blocked by ``scan_en``
 register port and map stream   ``reg_req``, ``reg_we``,      host_clk   in 0 to 10.0, pin         in 0 to 16.0, pin
                                ``reg_addr``, ``reg_wdata``,
                                ``map_ready``
@@ -146,18 +147,15 @@ path, a minimum delay, a clock group or a disabled arc. The partition has no
 crossing, and its only exceptions are its case analyses in ``shift``.
 
 Endpoint counts are sign-off's record at the slow corner, in each mode where
-the exception applies: rows 1 to 6 of neman_corr-7, and row 7 of
-neman_corr-10, the first full run with these constraints
-(``runs/signoff_runs.rst``). Sign-off counts each command on its own, so a
-bound and its hold cut count the same endpoints twice. On neman_corr-10 its
-total of 13,842 excepted endpoints is 2 x 329 = 658 in ``func`` and
-2 x 6,592 = 13,184 in ``shift`` (rows 1 to 7; the reset ports reach 6,209
-endpoints there). Case analysis is not in that record. For it we give the pins
-that it holds, counted by us on the neman_corr-7 database (one STA session at
-the slow corner, with the files read as the flow reads them) and by tracing the
-corr_channel-8 netlist through buffers, antenna diodes left out. corr_channel-8
-records 2 exceptions and no excepted endpoints. The same STA session gives the
-endpoints of row 8, which sign-off never reads.
+the exception applies: rows 1 to 6 of neman_corr-7 (``runs/signoff_runs.rst``).
+Sign-off counts each command on its own, so a bound and its hold cut count the
+same endpoints twice. On neman_corr-11 its total is @@EXCEPTED@@ excepted
+endpoints (rows 1 to 6). Case analysis is not in that record. For it we give
+the pins that it holds, counted by us on the neman_corr-7 database (one STA
+session at the slow corner, with the files read as the flow reads them) and by
+tracing the corr_channel-8 netlist through buffers, antenna diodes left out.
+corr_channel-8 records 2 exceptions and no excepted endpoints. The same STA
+session gives the endpoints of row 7, which sign-off never reads.
 
 Exceptions at a crossing (all in ``neman_corr.sdc``):
 
@@ -224,7 +222,7 @@ Exceptions at a crossing (all in ``neman_corr.sdc``):
        only). Bench runs ``reset_domains`` and ``reset_min``. In ``shift`` the
        tester holds the resets released, as ``make check-scan-shift`` does.
 
-Exceptions outside a crossing:
+Exceptions outside a crossing, which the flow alone reads:
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +235,6 @@ Exceptions outside a crossing:
      - reason
      - proved by
    * - 7
-     - bound and hold cut from the 65 aiding inputs (``aid_data``,
-       ``aid_valid``)
-     - shift
-     - 67
-     - With ``scan_en`` high every flop takes its scan data, and the tester
-       holds these inputs. The library's hold check on a scan flop's D has no
-       condition on SCE and would ask for about 4.6 ns of delay from the pin
-       against the tree, which their functional budget of 4.3 ns from the
-       mean arrival could not then meet. A design change (a register or gate
-       on the aiding inputs under ``scan_en``) would replace it.
-     - ``make check-scan-paths`` (every scan enable from ``scan_en``). ``make
-       check-scan-shift`` drives random values on every functional input while
-       it shifts, with no delays.
-   * - 8
      - bound and hold cut from ``scan_en`` and ``test_mode``
        (``neman_corr_scan.sdc``)
      - the flow only
@@ -270,7 +254,7 @@ Case analysis, which sets the modes:
      - level
      - pins held (our count)
      - reason and check
-   * - 9
+   * - 8
      - ``scan_en`` 0 and ``test_mode`` 0 in ``func``
      - top
      - ``scan_en``: 6,646 (6,488 scan flop SCE, 154 clock gate SCE, 4 partition
@@ -280,21 +264,21 @@ Case analysis, which sets the modes:
      - The chip holds scan and test off in functional operation. The
        ``[[inserted]]`` entries of both sign-off configurations name the same
        values.
-   * - 10
+   * - 9
      - ``scan_en`` 1 and ``test_mode`` 1 in ``shift``
      - top
-     - as row 9
+     - as row 8
      - The tester holds both high while it shifts, as ``make check-scan-shift``
        does.
-   * - 11
+   * - 10
      - ``scan_en`` 1 and ``test_mode`` 1 in ``shift``
      - partition
      - ``scan_en``: 5,065 (5,000 scan flop SCE, 65 clock gate SCE).
        ``test_mode``: none.
-     - as row 10. ``test_mode`` is unread in the partition (an ``[[allow]]``
+     - as row 9. ``test_mode`` is unread in the partition (an ``[[allow]]``
        entry in ``signoff/corr_channel.toml``).
 
-Sign-off counts 18 exceptions at the top. These are rows 1 to 7 at two
+Sign-off counts @@EXCEPTIONS@@ exceptions at the top. These are rows 1 to 6 at two
 commands each and the four case analyses. Its exceptions check finds a reason
 beside every one and a path under every one, and its constrained check finds
 every path between clocks timed or bounded.
@@ -309,16 +293,22 @@ flops already carry the hold padding of the ``func`` budgets from the same
 pins. neman_corr-10, the first full run with these constraints, passes every
 timing check of sign-off with them (``runs/signoff_runs.rst``).
 
-Row 7 stands outside a crossing, against the specification. It stays for now
-and is listed in ``signoff/pending`` under ``scan_func_exceptions``. It would go
-once the aiding inputs met hold against the tree in ``shift``, which needs
-about 4.6 ns of delay on each, more than their ``func`` budget leaves, or once
-a design change held them apart from the scan flops' D pins while shifting.
-A trial of such a change (the aiding pin register blocked by ``scan_en``)
-removed both commands of row 7 and met timing, but its layout left one map
-SRAM data net over its slew limit (``runs/signoff_runs.rst``), so it is not
-in the design yet.
-Row 8 is read by the flow alone and never reaches sign-off. We take the case
-analyses (rows 9 to 11) as the definition of the
-two modes that the specification names, so they are not listed in
-``signoff/pending``.
+Until commit 6089102 the 65 aiding inputs also carried a bound and a hold cut
+in ``shift`` (67 endpoints), outside a crossing and so against the
+specification. With ``scan_en`` high every flop takes its scan data, but the
+library's hold check on a scan flop's D has no condition on SCE, and against
+the tree it asked for about 4.6 ns of delay from the pin, more than their
+``func`` budget of 4.3 ns from the mean arrival leaves. The aiding pin register
+(``rtl/top/aid_in.sv``) now takes its inputs through an AND with ``scan_en``
+low, so under the ``shift`` case analysis no aiding input reaches a D pin, and
+their ``shift`` budget is the one every other input has. neman_corr-11, the
+first full run with it, passes every timing check of sign-off
+(``runs/signoff_runs.rst``). With ``scan_en`` low the AND passes every word, and
+the top bench's aiding runs pass as before. With it high the scan flops take
+SCD, so the AND changes nothing that a chain shifts: ``make check-scan-shift``
+drives random values on every functional input while it shifts.
+
+Row 7 is read by the flow alone and never reaches sign-off. We take the case
+analyses (rows 8 to 10) as the definition of the two modes that the
+specification names, so they are not listed in ``signoff/pending``. No
+exception outside a crossing reaches sign-off.

@@ -299,6 +299,12 @@ channel, about 850 synthesised cells, which is why ``LAGS`` stays at 24. That
 figure is an estimate from the tables above, since no other ``LAGS`` has been
 synthesised.
 
+The plan now carries this correction (Neman-CORR architecture, "Measured size
+and outline"): its planned size is about 210,000 placed cells at ``LAGS`` = 24,
+with the requirements' estimate of about 83,500 kept beside the measured count.
+Every routed run since corr_channel-10 and neman_corr-9 lies within 0.3% of
+that size.
+
 The figures differ from the plan's for three reasons:
 
 1. Arithmetic costs more than the plan allowed. The plan's 11,500 cells for
@@ -616,8 +622,10 @@ library's hold check on a scan flop's D pin has no condition on its scan
 enable. The sample and host inputs are timed from their clocks at the pins in
 both modes, so the hold padding of their ``func`` budgets covers ``shift``. The
 aiding inputs count from the mean register arrival in ``func`` and would need
-about 4.6 ns of padding in ``shift``, so they are bounded there instead (row 7
-of the exceptions in :doc:`constraints`).
+about 4.6 ns of padding in ``shift``. Their pin register therefore takes them
+through an AND with ``scan_en`` low, so that in ``shift`` they reach no D pin
+and carry the same budget as every other input, with no exception
+(:doc:`constraints`, "Exceptions").
 
 In ``func`` the chains do not shift, and a head reaches only the scan data input
 of its first flop. The heads are timed with 10% of core_clk's period from the

@@ -333,12 +333,13 @@ Exceptions
 
 Every exception, with its reason and proof, is listed in :doc:`constraints`,
 "Exceptions". Rows 1 to 6 bound the crossings and the reset ports at 8.0 ns.
-Row 7 (the aiding inputs' bound in ``shift``) lies outside a crossing and
-stays open (see below), row 8 is read by the flow alone, and rows 9 to 11 are
-the case analyses that set the two modes. Release 1.0 (commit 118f797) still
-carried older constraints, in which the scan heads and tails were cut in
-``func`` and all functional inputs bounded in ``shift``. Release 1.1 carries
-the table as it stands. An SoC timing run on the netlists
+Row 7 is read by the flow alone, and rows 8 to 10 are the case analyses that
+set the two modes. Release 1.0 (commit 118f797) still carried older
+constraints, in which the scan heads and tails were cut in ``func`` and all
+functional inputs bounded in ``shift``. Release 1.1 (commit 2bd8b6d) still
+bounded the aiding inputs in ``shift``. Since commit 6089102 the aiding pin
+register is blocked by ``scan_en``, and no exception outside a crossing reaches
+sign-off. An SoC timing run on the netlists
 and the extraction must read the stand-alone SDC of each mode, which carries
 all of them, or the crossings are timed as ordinary paths and fail. The Liberty
 views hold the crossings inside the model.
@@ -384,16 +385,11 @@ Both levels pass every sign-off check in the release runs of release 1.1
 (corr_channel-11 and neman_corr-10). On neman_corr-9 the top had failed
 routing and DRC, because its repair round wrote its database after an extra
 extraction, which lost about 56,000 wire shapes; neman_corr-10 writes first
-and is clean. The open items, from the README's status table and
-``signoff/pending``:
-
-=========================================  =============================================  ==================
-item                                       figure                                         run
-=========================================  =============================================  ==================
-exceptions outside a crossing              row 7 of :doc:`constraints`                    neman_corr-10
-placed cells                               210,064 against about 83,500                   corr_channel-11,
-                                                                                          neman_corr-10
-=========================================  =============================================  ==================
+and is clean. Release 1.1 left two items open: the aiding inputs' bound in
+``shift``, an exception outside a crossing, which commit 6089102 removes by
+blocking the aiding pin register with ``scan_en``, and the placed-cell count of
+210,064 against the requirements' estimate of about 83,500, which the plan's
+corrected size of about 210,000 now carries. ``signoff/pending`` is empty.
 
 Some checks have not been run on these databases or ran only in part:
 

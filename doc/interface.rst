@@ -72,8 +72,8 @@ Aiding
 ~~~~~~
 
 An aiding word is taken on every core cycle with ``aid_valid`` = 1. The port has
-no ready. See :doc:`spec`, "Aiding", for the format, the allowed burst and the
-minimum lead.
+no ready. While ``scan_en`` is 1 the port takes no word. See :doc:`spec`,
+"Aiding", for the format, the allowed burst and the minimum lead.
 
 Register map
 ------------
