@@ -124,6 +124,55 @@ committed run. The own checks were not run on the trial. The change is not
 committed, and row 7 stays in ``signoff/pending``. A repair round that checks
 the routed net lengths again, or a third round, would be the next step.
 
+Trial, second part: the repair round's second pass reads the limits again
+---------------------------------------------------------------------------
+
+Sign-off's extraction of the trial (``6_final.spef``) and the round's own
+extractions give the net of ``u_map/mem_capture[158]`` (a sg13g2_sdfrbpq_1 at
+about (199, 393) um, whose loads sit near (385, 153) um and one scan flop
+beside it) as 230.4 fF before the first round (258 fF with the slow corner's
+12%, under the 270 fF at which the round buffers a single-strength driver),
+274.8 fF after the first round's route, which takes every net again, and
+the same after the second. The second pass repaired only partition inputs and
+timing, so no pass read that net over its limit. The first pass's own
+lines had read 230 fF, so the cause is the first route, not the second.
+
+Fix (``8076987``): the second pass reads the nets over a limit as the first
+does, with weak drivers from 90% of the limits and map SRAM outputs from 90%
+of their pins' limit. Each read starts from the library's own limits, since
+the scaled checks leave a design limit set, which would otherwise take every
+driver over 270 fF in the second pass. The first pass's lines are unchanged.
+The trial's top was built again from its routed database (``make top-final``
+in the same copy, the repair stage and after) and the changed checks of
+sign-off were run with ``--only``:
+
+::
+
+    [INFO FLW-0960] eco second round before: setup 0.118 ns, hold -0.194 ns, slew 0, capacitance 224
+    [INFO FLW-0968] eco: 1 memory output nets over 57.6 fF
+    [INFO FLW-0969] eco: 2 top nets over 0.75 ns at a partition input, 0 of them from a strong driver
+    [INFO FLW-0964] eco: 9 nets over a limit, 9 buffered at the driver
+    [INFO FLW-0960] eco second round routed, extracted: setup 0.102 ns, hold 0.018 ns, slew 0, capacitance 216
+
+    PASS  antenna      1 of 1 items passed, 127 s
+    PASS  electrical   19 of 19 items passed, 286 s
+    PASS  slack        39 of 39 items passed, 287 s
+    PASS  routing      6 of 6 items passed, 331 s
+    PASS  exceptions   3 of 3 items passed, 459 s
+    PASS  constrained  19 of 19 items passed, 459 s
+    PASS  clocks       28 of 28 items passed, 459 s
+    figures: ... setup_slack_ns=0.14505 hold_slack_ns=0.062372 timed_endpoints=40266 exceptions=16 excepted_endpoints=13722
+    SIGNOFF PARTIAL neman_corr (not signed off): 7 passed; not run: ...
+
+The 9 nets are the capture flop's (0.32 pF in the round's extraction), six
+single-strength drivers over 90%, one map SRAM output and two partition
+inputs. Hold came out lower than in the first trial (+0.062 ns against
++0.106 ns at sign-off; the round's own routed figure fell from +0.109 to
++0.018 ns), so the stronger drivers shortened some hold paths after the round
+had padded them; sign-off still reads hold met. The other checks were not run
+on this copy; the full run that follows is their test. On this result the
+change went into the design (``6089102``, with ``8076987``).
+
 One invocation at 118f797 (corr_channel-10, neman_corr-9)
 ----------------------------------------------------------
 
