@@ -149,7 +149,7 @@ crossing, and its only exceptions are its case analyses in ``shift``.
 Endpoint counts are sign-off's record at the slow corner, in each mode where
 the exception applies: rows 1 to 6 of neman_corr-7 (``runs/signoff_runs.rst``).
 Sign-off counts each command on its own, so a bound and its hold cut count the
-same endpoints twice. On neman_corr-11 its total is @@EXCEPTED@@ excepted
+same endpoints twice. On neman_corr-11 its total is 13,722 excepted
 endpoints (rows 1 to 6). Case analysis is not in that record. For it we give
 the pins that it holds, counted by us on the neman_corr-7 database (one STA
 session at the slow corner, with the files read as the flow reads them) and by
@@ -278,7 +278,7 @@ Case analysis, which sets the modes:
      - as row 9. ``test_mode`` is unread in the partition (an ``[[allow]]``
        entry in ``signoff/corr_channel.toml``).
 
-Sign-off counts @@EXCEPTIONS@@ exceptions at the top. These are rows 1 to 6 at two
+Sign-off counts 16 exceptions at the top. These are rows 1 to 6 at two
 commands each and the four case analyses. Its exceptions check finds a reason
 beside every one and a path under every one, and its constrained check finds
 every path between clocks timed or bounded.

@@ -6,6 +6,34 @@ at each level and then every own check with its bad-input run. Each run here
 was made in a fresh clone whose ``build/`` was a link to a new, empty folder
 under /var/cache, with ``SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``.
 
+One invocation at 8076987 (corr_channel-12, neman_corr-11)
+----------------------------------------------------------
+
+One ``make signoff`` from an empty build folder at 8076987 (aiding pin register
+blocked by ``scan_en``, repair round's second pass reading the limits again),
+started at 08:33 and ended after 3 h 54 min (``/usr/bin/time`` wall clock),
+with the trial's second part running beside it until 10:10::
+
+    SIGNOFF PASS neman_corr: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    own check trunk-report: FAIL
+    own checks failed: trunk-report
+    make signoff: failed: own-checks
+
+Top figures: setup +0.145 ns, hold +0.062 ns, 40,266 timed endpoints, 16
+exceptions, 13,722 excepted endpoints, cell area 830,140 um2, 27,516
+synthesised cells; the repair round repeated the trial's lines to the last
+digit. Partition figures equal corr_channel-11's (setup +0.116 ns, hold
++0.073 ns). Eleven own checks passed; every bad-input run failed as it must.
+``make trunk-report`` failed at both corners and modes on one item::
+
+    FAIL trunk slow func network: 6080 leaves below the core_clk port, 2 other loads, such as ANTENNA_36/A ANTENNA_138/A
+
+The repair round's antenna repair put two diodes on core_clk trunk nets, which
+the report's rule for the network's loads does not admit. This is a listed
+miss and not yet acted on. The strict antenna deck was started on this GDS and
+its result was not read before this record.
+
 One invocation at f0aa89e (corr_channel-11, neman_corr-10)
 ----------------------------------------------------------
 

@@ -78,18 +78,18 @@ is blocked by `scan_en`, so those inputs reach no flop in `shift` and carry the
 shift budget of every other input (`doc/constraints.rst`, "Exceptions").
 `signoff/pending` is now empty.
 
-Changes after `2bd8b6d`, not yet through a full run, so the table above still
-comes from release 1.1:
-- the aiding pin register blocked by `scan_en` (`6089102`), with the aiding
-  inputs' bound and hold cut removed from `constraints/neman_corr.sdc`; a
-  trial top run with it met timing but left one capture flop's net at
-  318.7 fF against 300 (`runs/signoff_runs.rst`);
-- the repair round's second pass reads every net over a limit again, as the
-  first pass does (`8076987`), which is the fix for that net;
-- the partition's flow passes its thread count (8, as every run so far used)
-  on the flow's command line, where the configuration's 12 had been
-  overridden;
-- the size row and the aiding row left `signoff/pending`.
+One `make signoff` from a clean checkout at `8076987` (empty build folder,
+3 h 54 min, `runs/signoff_runs.rst`) built both levels with these changes:
+`corr_channel-12` SIGNOFF PASS (28 checks) and `neman_corr-11` SIGNOFF PASS
+(29 checks): setup +0.145 ns, hold +0.062 ns, 16 exceptions and 13,722
+excepted endpoints, with no exception outside a crossing. Eleven of the twelve
+own checks passed and all twelve bad-input runs failed as they must. One own
+check is a listed miss: `make trunk-report` finds two antenna diodes
+(ANTENNA_36, ANTENNA_138) among the loads of the core_clk network, which its
+rule for the trunk's loads does not allow, so `make signoff` ended in
+`failed: own-checks`. Not yet acted on; the table above still comes from
+release 1.1, and the strict antenna deck on neman_corr-11 was started and not
+read.
 
 Known weaknesses, not yet acted on:
 - Synthesis merged the per-channel copies of the broadcast register (c1) in
