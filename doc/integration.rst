@@ -389,7 +389,7 @@ and is clean. Release 1.1 left two items open: the aiding inputs' bound in
 ``shift``, an exception outside a crossing, which commit 6089102 removes by
 blocking the aiding pin register with ``scan_en``, and the placed-cell count of
 210,064 against the requirements' estimate of about 83,500, which the plan's
-corrected size of about 210,000 now carries. ``signoff/pending`` is empty.
+corrected size of about 210,000 now carries. ``signoff/pending`` holds only the trunk report's miss on neman_corr-11.
 
 Some checks have not been run on these databases or ran only in part:
 

@@ -76,7 +76,7 @@ specification does not allow: in `shift` the 65 aiding inputs carried a bound
 and a hold cut in place of port timing. Since `6089102` the aiding pin register
 is blocked by `scan_en`, so those inputs reach no flop in `shift` and carry the
 shift budget of every other input (`doc/constraints.rst`, "Exceptions").
-`signoff/pending` is now empty.
+`signoff/pending` now holds only the trunk report's miss below.
 
 One `make signoff` from a clean checkout at `8076987` (empty build folder,
 3 h 54 min, `runs/signoff_runs.rst`) built both levels with these changes:
