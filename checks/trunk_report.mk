@@ -42,22 +42,26 @@ trunk-report:
 	test $$(cat $(TRUNK_WORK)/check_*.log | grep -c '^trunk_report [a-z]* [a-z]*: [1-9][0-9]* passed, 0 failed$$') \
 		-eq $(words $(TRUNK_SESSIONS))
 
-# Three bad inputs, each of which must fail in the slow functional session: the gate
-# spread limit tightened to zero, the slow SPEF cut off cleanly after 20,000 nets, and a
-# database that is missing. A gate moved in a copy of the database is no bad input here,
+# Four bad inputs, each of which must fail in the slow functional session: the gate
+# spread limit tightened to zero, the antenna diodes admitted on a clock net tightened to
+# none (the routed top carries two, from the repair round's antenna repair), the slow SPEF
+# cut off cleanly after 20,000 nets, and a database that is missing. A gate moved in a copy of the database is no bad input here,
 # because the SPEF still holds its wires from the routed layout.
 trunk-report-bad:
 	@mkdir -p $(TRUNK_WORK)
 	awk '/^\*D_NET/ && ++nets > 20000 { exit } { print }' $(TRUNK_SLOW_SPEF) > $(TRUNK_WORK)/bad_cut.spef
 	$(call trunk_sessions,bad_limit,$(TRUNK_ODB),$(TRUNK_SLOW_SPEF),gate_spread 0.0,slow:func)
+	$(call trunk_sessions,bad_diodes,$(TRUNK_ODB),$(TRUNK_SLOW_SPEF),diodes_per_net 0,slow:func)
 	$(call trunk_sessions,bad_spef,$(TRUNK_ODB),$(TRUNK_WORK)/bad_cut.spef,,slow:func)
 	$(call trunk_sessions,bad_odb,$(TRUNK_WORK)/missing.odb,$(TRUNK_SLOW_SPEF),,slow:func)
 	rm -f $(TRUNK_WORK)/bad_cut.spef
 	grep -Eq '^FAIL trunk slow func gate_spread: [0-9.]+ ns from .*, limit 0\.0$$' $(TRUNK_WORK)/bad_limit_slow_func.log
+	grep -Eq '^FAIL trunk slow func network: [0-9]+ leaves .*, 0 other loads; [1-9][0-9]* antenna diodes on .*, limit 0$$' \
+		$(TRUNK_WORK)/bad_diodes_slow_func.log
 	grep -Eq '^FAIL trunk slow func inputs: [0-9]+ driven nets without parasitics from bad_cut\.spef' \
 		$(TRUNK_WORK)/bad_spef_slow_func.log
 	grep -Eq '^FAIL trunk slow func inputs: no database at .*missing\.odb' $(TRUNK_WORK)/bad_odb_slow_func.log
-	for name in limit spef odb; do \
+	for name in limit diodes spef odb; do \
 		grep -Eq '^trunk_report slow func: [0-9]+ passed, [1-9][0-9]* failed$$' $(TRUNK_WORK)/bad_$${name}_slow_func.log || exit 1; \
 	done
 	@echo "trunk-report-bad: the report failed on each bad input, as it must"

@@ -1,12 +1,18 @@
 # Clock trunk report of the routed top, one corner and one mode a session
 
-# limits (ns)
+# limits (ns; diodes a net)
 array set limit {
     insertion 5.1
     block_skew 0.8
     partition_skew 0.5
     gate_spread 0.150
+    diodes_per_net 1
 }
+# An antenna diode (sg13g2_antennanp, a single input pin with no arc) is the one load
+# besides the tree's own cells that a clock net may carry: the repair round's antenna
+# repair puts one beside a gate pin whose long wire breaks the ratio. It loads the net
+# by its pin capacitance, which the SPEF and Liberty count into the arrivals below. One
+# a net is admitted; more would mean that the repair is making up for the tree's wires.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home /opt/orfs/flow
@@ -234,6 +240,7 @@ foreach region {ch0 ch1 ch2 ch3 maps est} {
 }
 set leaf_region [dict create]
 set others {}
+set diodes [dict create]
 set port [$block findBTerm core_clk]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     give_up inputs "no core_clk port net"
@@ -254,6 +261,10 @@ while {[llength $queue] > 0} {
         }
         set cell [get_cells -of_objects $pin]
         set through $region
+        if {[get_property $cell ref_name] eq "sg13g2_antennanp"} {
+            dict lappend diodes [get_full_name $net] [get_full_name $pin]
+            continue
+        }
         if {[get_property $cell is_clock_gate]} {
             if {![get_property $pin is_clock]} {
                 lappend others [get_full_name $pin]
@@ -277,8 +288,13 @@ while {[llength $queue] > 0} {
         }
     }
 }
-verdict [expr {[llength $others] == 0}] network \
-    "[dict size $leaf_region] leaves below the core_clk port, [llength $others] other loads[expr {[llength $others] ? ", such as [lrange $others 0 2]" : ""}]"
+set diode_pins [concat {*}[dict values $diodes]]
+set most 0
+dict for {name pins} $diodes {
+    set most [expr {max($most, [llength $pins])}]
+}
+verdict [expr {[llength $others] == 0 && $most <= $limit(diodes_per_net)}] network \
+    "[dict size $leaf_region] leaves below the core_clk port, [llength $others] other loads[expr {[llength $others] ? ", such as [lrange $others 0 2]" : ""}]; [llength $diode_pins] antenna diodes on [dict size $diodes] clock nets[expr {[llength $diode_pins] ? " ([join $diode_pins {, }])" : ""}], at most $most a net, limit $limit(diodes_per_net)"
 
 # Every core_clk sink the timer knows must be one of the traced leaves, with an arrival.
 set sinks [all_registers -clock_pins -clock core_clk]

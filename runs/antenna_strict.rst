@@ -74,3 +74,25 @@ instance                                        first flagged layer     ratio
 ``u_map/g_mem[6].u_map/u_macro`` (SRAM input)   Metal3                  207.9
 ``u_map/g_mem[4].u_map/u_macro`` (SRAM input)   Metal5                  201.2
 ==============================================  ======================  =========
+
+neman_corr-11
+-------------
+
+The same deck on the final GDS of neman_corr-11, the top of the clean
+``make signoff`` at commit 8076987 (31 minutes on one core). Six gate areas
+were flagged, two gates each of three inputs, each on every layer from the one
+that first carries the long wire up to TopMetal2 (20 markers). The worst
+cumulative ratio is 203.7 and nothing is above 220, so no fix was made.
+
+=================================================  ======================  =========
+instance                                           first flagged layer     ratio
+=================================================  ======================  =========
+``u_map/g_mem[7].u_map/u_macro`` (SRAM input)      Metal4                  203.7
+``u_map/g_mem[6].u_map/u_macro`` (SRAM input)      Metal5                  201.5
+``u_map/g_mem[1].u_map/wire1604`` (sg13g2_buf_2)   Metal5                  200.1
+=================================================  ======================  =========
+
+The gates were located from the markers' positions, (850.44, 958 to 960),
+(126.64, 958 to 960) and (645.55, 277 to 279) um, against the instances'
+outlines in the database. The third is a repair buffer whose input is joined
+by a long Metal5 wire (a Metal5 ratio of 197.4 of the 200.1).
