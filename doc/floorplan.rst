@@ -563,38 +563,46 @@ partition's ``clk`` pin, and the shorter lines are padded at the hub. The
 ungated, maps and estimator roots are padded so that their latest leaves land
 with the partitions'. After the tree, and again in the repair round from the
 extracted arrivals, early leaf nets get delay cells (729 leaf nets and 1,130
-cells in the round of neman_corr-9). The figures of the routed top, neman_corr-9
-with corr_channel-10, at the slow corner in ``func`` with sign-off's
+cells in the round of neman_corr-9). The figures of the routed top, neman_corr-11
+with corr_channel-12, at the slow corner in ``func`` with sign-off's
 extraction, from ``make check-clock`` and ``make trunk-report``
-(``runs/trunk_neman_corr-9.txt``):
+(``runs/trunk_neman_corr-11.txt``; the trunk report ran again on that
+database after its rule for antenna diodes changed, see below):
 
 ==========================================  ===========
 figure                                      ns
 ==========================================  ===========
-trunk, pin to the six gates' clock pins     0.903 to 0.904
-gate spread (limit 0.150)                   0.000
+trunk, pin to the six gates' clock pins     0.871 to 0.872
+gate spread (limit 0.150)                   0.001
 partition's own tree, after ``clk``         1.945 to 2.319
 partition skew (limit 0.5)                  0.374
-top registers, earliest                     3.999
-latest leaf, insertion (limit 5.1)          4.637
-block skew (limit 0.8)                      0.638
-enable setup slack at the gates, func       3.067 to 4.431
+top registers, earliest                     3.994
+latest leaf, insertion (limit 5.1)          4.682
+block skew (limit 0.8)                      0.688
+enable setup slack at the gates, func       2.483 to 4.302
 ==========================================  ===========
 
 The two checks time the partitions' leaves differently. ``make check-clock``
 drives ``clk`` through the specification's sg13g2_buf_4 and reads the
 partition's netlist flat, while the trunk report adds the tree of the
 partition's Liberty view, timed from an ideal edge, to the arrival at its
-``clk`` pin: it reads an insertion of 4.551 ns and a block skew of 0.552 ns
+``clk`` pin: it reads an insertion of 4.610 ns and a block skew of 0.616 ns
 for the same layout. The gate figures agree. The trunk report repeats the
 figures at the fast corner and in ``shift``, and all 19 items of each of the
 four passes pass.
 
-The trunk is slower than planned (0.90 against 0.6 ns), and the partitions'
-trees are longer (2.3 against 1.3 ns), so the insertion of 4.64 ns leaves
-0.46 ns to the limit. The enable registers are clocked at the common arrival
-of about 4.13 ns against 0.90 ns at the gates, so each enable loses 3.2 ns of
-the cycle, and keeps at least 3.07 ns of setup slack.
+The trunk report also traces every load of the ``core_clk`` network. Besides
+the tree's buffers, inverters and gates and the leaves, it admits one antenna
+diode (sg13g2_antennanp) on a clock net, since the repair round's antenna
+repair may put one beside a clock pin whose wire breaks the ratio. On
+neman_corr-11 two clock nets carry one each (``ANTENNA_36`` and
+``ANTENNA_138``); their pin capacitance is in the arrivals above.
+
+The trunk is slower than planned (0.87 against 0.6 ns), and the partitions'
+trees are longer (2.3 against 1.3 ns), so the insertion of 4.68 ns leaves
+0.42 ns to the limit. The enable registers are clocked at the common arrival
+of about 4.15 to 4.20 ns against 0.87 ns at the gates, so each enable loses
+3.3 ns of the cycle, and keeps at least 2.48 ns of setup slack.
 
 Every SRAM clock is taken from its tree up to 0.4 ns ahead of its logic, within
 the skew limits. For a 512x32 read of 6.7 ns this leaves

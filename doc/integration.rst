@@ -8,13 +8,11 @@ pads. Function, ports and registers are specified in :doc:`spec` and
 :doc:`interface`, the floorplan and clocking in :doc:`floorplan`, and the
 constraints in :doc:`constraints`.
 
-Every figure here comes from the routed top of run neman_corr-9 and the routed
-partition of run corr_channel-10 (release 1.0, commit 118f797), unless another
-run is named. Release 1.1 (commit 2bd8b6d) rebuilt both levels from a clean
-checkout as neman_corr-10 and corr_channel-11, which repeat every figure below,
-and both levels are signed off on them. What is still open is listed at the
-end. Coordinates are in um, with the origin at the block's
-southwest corner and the block in R0.
+Unless another run is named, every figure here comes from the routed top of
+run neman_corr-11 and the routed partition of run corr_channel-12, which one
+``make signoff`` built from a clean checkout of commit 8076987. What is still
+open is listed at the end. Coordinates are in um, with the origin at the
+block's southwest corner and the block in R0.
 
 Outline and keep-outs
 ---------------------
@@ -58,8 +56,7 @@ The block has 249 signal pins and the supplies VDD and VSS. Each signal pin is
 a 0.2 um by 1.0 um rectangle on a routing track, reaching 1 um in from its
 edge, on Metal2 along the south edge and the notch's lower edge and on Metal3
 along the west edge and the notch's west edge. The groups below were read from
-the neman_corr-7 database, and the group ends read again on neman_corr-9 are
-the same. Positions are pin centres.
+the neman_corr-11 database. Positions are pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -192,12 +189,12 @@ column (6 VDD and 5 VSS, x = 1562.3 to 1942.5), where the SoC can join them as
 well. A few rail and Metal5 ends on the west and east edges are also marked as
 supply pins. They are not feed points.
 
-Sign-off gives a static drop of 0.193% at the top (neman_corr-9, on VSS) and
-0.098% in the partition (corr_channel-10), against the specification's 2.0%
-and 1.0%, at the workload's 106.9 mW at the typical corner (neman_corr-9, with
-each partition counted at the 16.6 mW of its own run). Both analyses held the whole of each
-strap on the level's highest layer at the ideal supply, every TopMetal2 strap
-at the top and every TopMetal1 strap in the partition. The drop along those
+Sign-off gives a static drop of 0.217% at the top (neman_corr-11, on VSS) and
+0.098% in the partition (corr_channel-12, on VSS), against the specification's
+2.0% and 1.0%, at the workload's 108.4 mW at the typical corner (neman_corr-11,
+with each partition counted at the 16.6 mW of its own run). Both analyses held
+the whole of each strap on the level's highest layer at the ideal supply, every
+TopMetal2 strap at the top and every TopMetal1 strap in the partition. The drop along those
 straps, up to 3.59 mm long at the top, is therefore in neither figure. It must
 be taken into the SoC's own analysis, with the block fed only where its grid
 actually joins.
@@ -207,47 +204,49 @@ Clocks
 
 The four clocks are asynchronous to each other, and no clock leaves the block.
 In ``shift`` every clock port runs at 25 MHz. The arrival figures are sign-off's
-mean arrival at the top's own registers of each clock (neman_corr-9).
+mean arrival at the top's own registers of each clock (neman_corr-11).
 
 =========  ==========  =======================================  ============================  ======================
 clock      period      pin                                      tree                          mean arrival (ns)
                                                                                               slow, typ, fast
 =========  ==========  =======================================  ============================  ======================
-core_clk   8.695 ns    south, Metal2, x = 1797.6                trunk, hub and six regional   3.949, 2.530, 1.740
+core_clk   8.695 ns    south, Metal2, x = 1797.6                trunk, hub and six regional   3.983, 2.550, 1.753
                                                                 gates, then trees
-l1_clk     61.094 ns   notch west edge, Metal3, y = 2167.2      its own tree                  0.875, 0.557, 0.375
-l5_clk     24.437 ns   notch lower edge, Metal2, x = 1984.3     its own tree                  0.863, 0.549, 0.371
-host_clk   20.000 ns   south, Metal2, x = 877.4                 its own tree                  1.002, 0.636, 0.424
+l1_clk     61.094 ns   notch west edge, Metal3, y = 2167.2      its own tree                  0.863, 0.550, 0.372
+l5_clk     24.437 ns   notch lower edge, Metal2, x = 1984.3     its own tree                  0.850, 0.541, 0.365
+host_clk   20.000 ns   south, Metal2, x = 877.4                 its own tree                  0.994, 0.630, 0.420
 =========  ==========  =======================================  ============================  ======================
 
 ``core_clk`` runs north from its pin on a trunk of sg13g2_buf_16 to the clock
 hub at (1797.4, 1406.4), 1406 um away. The six regional gates sit in one row at
 the hub, and each channel gate drives a line of buffers to its partition's
-``clk`` pin. ``make check-clock`` and ``make trunk-report`` on neman_corr-9,
+``clk`` pin. ``make check-clock`` and ``make trunk-report`` on neman_corr-11,
 at the slow corner with sign-off's extraction, measure:
 
 ==========================================  ===================
 figure                                      ns
 ==========================================  ===================
-gates' clock pins                           0.903 to 0.904
+gates' clock pins                           0.871 to 0.872
 partition's own tree, after ``clk``         1.945 to 2.319
-top registers, earliest                     3.999
-insertion, latest leaf (in ``u_ch1``)       4.637, limit 5.1
-block skew                                  0.638, limit 0.8
+top registers, earliest                     3.994
+insertion, latest leaf (in ``u_ch2``)       4.682, limit 5.1
+block skew                                  0.688, limit 0.8
 ==========================================  ===================
 
 The navigation receiver's tree must be balanced to ours, because its aiding
 budget (0 to 4.3 ns) counts from the mean arrival at our ``core_clk``
-registers. Its launching registers should therefore be clocked 3.949 ns after
-our ``core_clk`` pin at the slow corner, 2.530 ns at typical and 1.740 ns at
-fast (neman_corr-9), and none of our leaves is later than the insertion of
-4.637 ns. Sign-off takes the register nearest that mean as the
-reference (``u_readout/low_word[11]$_DFFE_PN0P_/CLK`` in neman_corr-7), and the
-stand-alone SDC names a register's clock pin in the same way. Note that
-sign-off's mean lies 0.033 ns below the earliest top register of the clock
-report. The cause has not been traced, and the aiding budget follows
-sign-off's figure. These figures move with every routed run, so the SoC should
-take them from the clock report of the run it receives.
+registers. Its launching registers should therefore be clocked 3.983 ns after
+our ``core_clk`` pin at the slow corner, 2.550 ns at typical and 1.753 ns at
+fast (neman_corr-11), and none of our leaves is later than the insertion of
+4.682 ns. Sign-off takes the register nearest that mean at each corner as the
+reference (``u_map/carry_value_high[10]$_DFF_PN0_/CLK`` at the slow corner).
+The stand-alone SDC is written in one session over the three corners and names
+one register's clock pin for all of them
+(``u_readout/queue_mu_l5[5]$_DFFE_PN0P_/CLK``). Note that sign-off's mean lies
+0.011 ns below the earliest top register of the clock report. The cause has not
+been traced, and the aiding budget follows sign-off's figure. These figures
+move with every routed run, so the SoC should take them from the clock report
+of the run it receives.
 
 The sample, register and map ports are timed from the clock at our pin, so
 ``l1_clk``, ``l5_clk`` and ``host_clk`` need no balancing. Their senders must
@@ -257,7 +256,7 @@ Port budgets
 ------------
 
 The budgets in each mode are those of :doc:`constraints`, "Port budgets", as
-sign-off checked them on neman_corr-9. Every input was timed with an
+sign-off checked them on neman_corr-11. Every input was timed with an
 sg13g2_buf_4 as its driver and every output with a 10 fF load, in both modes.
 The SoC should drive each input with at least that strength over a short wire
 and place a buffer next to each output pin. The Liberty views give the real
@@ -292,7 +291,7 @@ host_rst_n    host_clk  A register write in flight is performed at most once, so
 While a domain is in reset its ports accept nothing (:doc:`spec`, "Clocks and
 resets"). The reset runs of the top testbench (``reset_domains``,
 ``reset_min``, ``reset_cross_reg``, ``reset_cross_fifo``) pass in sign-off's
-bench and gate-level checks of neman_corr-9. With ``test_mode`` high, each
+bench and gate-level checks of neman_corr-11. With ``test_mode`` high, each
 reset pin reaches its flops directly, and the tester holds all four released
 while it shifts.
 
@@ -306,27 +305,28 @@ six regional gates among them, and 65 in each partition) and every reset comes
 straight from its pin. These are the only two modes timed. A capture cycle,
 with ``scan_en`` low and ``test_mode`` high, has no constraints of its own.
 
-There are 23 chains, none crossing a clock domain. We traced each one from
-``scan_in`` through buffers and delay cells to ``scan_out`` on the routed
-databases, and the lengths agree with :doc:`spec`, "Scan".
+There are 23 chains, none crossing a clock domain. ``make check-scan-shift``
+traces each one from ``scan_in`` through buffers and delay cells to
+``scan_out`` on the routed databases before it shifts through it, and the
+lengths agree with :doc:`spec`, "Scan".
 
 =========  ==============================  =========  ======  ================
 chains     flops                           clock      length  traced on
 =========  ==============================  =========  ======  ================
-0 to 15    chain j of ``u_ch<c>`` is       core_clk   1,250   corr_channel-10,
+0 to 15    chain j of ``u_ch<c>`` is       core_clk   1,250   corr_channel-12,
            4 c + j                         (gated)            ports on
-                                                              neman_corr-9
-16 to 19   top, ``core_clk`` domain        core_clk   1,517   neman_corr-9
-20         top, ``l1_clk`` domain          l1_clk     120     neman_corr-9
-21         top, ``l5_clk`` domain          l5_clk     120     neman_corr-9
-22         top, ``host_clk`` domain        host_clk   180     neman_corr-9
+                                                              neman_corr-11
+16 to 19   top, ``core_clk`` domain        core_clk   1,517   neman_corr-11
+20         top, ``l1_clk`` domain          l1_clk     120     neman_corr-11
+21         top, ``l5_clk`` domain          l5_clk     120     neman_corr-11
+22         top, ``host_clk`` domain        host_clk   180     neman_corr-11
 =========  ==============================  =========  ======  ================
 
 That makes 26,488 scan flops. A full load takes 1,517 shift cycles, or 60.7 us
 at 25 MHz. Each chain port has a buffer at its pin, and every head carries hold
 delay cells for tester data that changes at the clock edge (DR-14). ``make
-check-scan-shift`` and ``make check-scan-paths`` passed on corr_channel-10 and
-neman_corr-9.
+check-scan-shift`` and ``make check-scan-paths`` passed on corr_channel-12 and
+neman_corr-11.
 
 Exceptions
 ----------
@@ -381,15 +381,21 @@ cells' -40 C.
 Open items and estimates
 ------------------------
 
-Both levels pass every sign-off check in the release runs of release 1.1
-(corr_channel-11 and neman_corr-10). On neman_corr-9 the top had failed
-routing and DRC, because its repair round wrote its database after an extra
-extraction, which lost about 56,000 wire shapes; neman_corr-10 writes first
-and is clean. Release 1.1 left two items open: the aiding inputs' bound in
-``shift``, an exception outside a crossing, which commit 6089102 removes by
-blocking the aiding pin register with ``scan_en``, and the placed-cell count of
-210,064 against the requirements' estimate of about 83,500, which the plan's
-corrected size of about 210,000 now carries. ``signoff/pending`` holds only the trunk report's miss on neman_corr-11.
+Both levels give SIGNOFF PASS on these runs: corr_channel-12 with 28 checks,
+and neman_corr-11 with 29 checks, setup +0.145 ns and hold +0.062 ns. The top
+has 16 exceptions with 13,722 excepted endpoints, and none of them lies outside
+a clock-domain crossing. ``signoff/pending`` is empty. Release 1.1 had left two
+items open. The aiding inputs' bound in ``shift`` is gone, since commit
+6089102 blocks the aiding pin register with ``scan_en``. The placed-cell count,
+now 211,073 against the requirements' estimate of about 83,500, is carried by
+the plan's corrected size of about 210,000.
+
+In that ``make signoff`` the trunk report failed on its network rule, because
+the repair round's antenna repair had put two antenna diodes (``ANTENNA_36``
+and ``ANTENNA_138``) on ``core_clk`` nets. The rule now admits one antenna
+diode (sg13g2_antennanp) on each clock net. ``make trunk-report`` with that
+rule was run again on the neman_corr-11 database, outside ``make signoff``, and
+passes at both corners in both modes.
 
 Some checks have not been run on these databases or ran only in part:
 
@@ -409,6 +415,8 @@ Some figures rest on an estimate or a model:
 * At the top, sign-off did not check antennas at the partitions' inputs, since
   the partition's abstract gives no gate area. DRC and LVS at the top take the
   partitions and the SRAMs as black boxes. The partition passed both on its
-  own on corr_channel-10, with the kit's extra DRC rules. The stricter antenna
-  deck found two SRAM inputs at 207.9 and 201.2 on neman_corr-10, under the
-  220 that may stand.
+  own on corr_channel-12, with the kit's extra DRC rules. The stricter antenna
+  deck on neman_corr-11 gives a worst cumulative ratio of 203.7, at the inputs
+  of map SRAMs ``u_map/g_mem[7]`` (203.7) and ``u_map/g_mem[6]`` (201.5) and
+  of the repair buffer ``u_map/g_mem[1].u_map/wire1604`` (200.1). Nothing is
+  above the 220 that may stand (``runs/antenna_strict.rst``).
