@@ -49,6 +49,33 @@ GDS found nothing above a ratio of 220 (worst 203.7,
 ``runs/antenna_strict.rst``), and ``make views`` on these databases passed
 (``runs/views.rst``).
 
+Clock on neman_corr-11, and the planned partition tree not taken. The top's
+tree step and its repair round, in the flow log of this run::
+
+    [INFO FLW-0995] gate clock pins at 0.972 to 0.973 ns
+    [INFO FLW-0994] trunk of 52 cells, 154 nets left to the tree builder
+    [INFO FLW-0966] balance: 22 clock nets split for fanout
+    [INFO FLW-0997] pass 1: 682 leaf nets padded with 1285 cells
+    [INFO FLW-0997] pass 2: 10 leaf nets padded with 10 cells
+    [INFO FLW-0966] balance: 0 clock nets split for fanout
+    [INFO FLW-0997] pass 1: 918 leaf nets padded with 1955 cells
+
+The fanout split comes before the arrivals are read in both steps, and the
+repair round splits nothing, so the last change to the clock network is the
+padding that reads them. On the routed top at the slow corner ``make
+check-clock`` reads insertion 4.682 ns (limit 5.1), block skew 0.688 ns (0.75
+sought, 0.8 the limit), partition skew 0.374 ns (0.5) and a gate spread of
+1 ps (150), and the trunk report 0.616 ns of block skew. A planned partition
+tree, a spine from ``clk`` with strong buffers, would shorten the partition's
+1.95 to 2.32 ns and with it the 3,250 delay cells that pad the top's leaves up
+to it, their share of the 29.9 mW that sign-off gives as clock power, and the
+tree's exposure to on-chip variation. It was not built: every clock figure is
+within its limit and its sought value, hold passes at +0.062 ns at the fast
+corner with the specification's derates, and the step rebuilds, re-signs and
+re-views the partition and then rebuilds the top, about four hours a try,
+with the partition's +0.116 ns of setup at stake. It stays the first step if a
+later change costs clock margin.
+
 One invocation at f0aa89e (corr_channel-11, neman_corr-10)
 ----------------------------------------------------------
 
