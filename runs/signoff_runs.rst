@@ -49,6 +49,22 @@ GDS found nothing above a ratio of 220 (worst 203.7,
 ``runs/antenna_strict.rst``), and ``make views`` on these databases passed
 (``runs/views.rst``).
 
+Release runs at ecbaadb on this run's databases (a clone of ecbaadb whose
+``build/`` links to this run's folder), each level with its own ``--out``,
+side by side with three jobs each, beside the next ``make signoff``: the
+partition from 15:16 to 15:34, the top to 16:09::
+
+    PASS  drc          3 of 3 items passed, 914 s
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS corr_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  routing      6 of 6 items passed, 1842 s
+    PASS  drc          3 of 3 items passed, 3003 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS neman_corr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The top's DRC ran the kit's main rules, as a release does above 10,000 cells,
+with the partition as the black box that its own run had passed.
+
 Clock on neman_corr-11, and the planned partition tree not taken. The top's
 tree step and its repair round, in the flow log of this run::
 

@@ -36,6 +36,9 @@ checkout at `8076987`, with an empty build folder (3 h 54 min,
   (counted and named in the report), and on the same databases it passes in
   all four corner and mode sessions; its bad-input run, with no diode admitted,
   fails as it must (`runs/trunk_neman_corr-11.txt`).
+- `signoff run --release` at `ecbaadb` on the same databases: SIGNOFF PASS
+  at both levels (29 checks for corr_channel-12, 30 for neman_corr-11, the
+  record check among them).
 - `signoff/pending` is empty.
 
 The top's DRC runs the kit's main rules only, as sign-off does above 10,000
