@@ -131,33 +131,92 @@ Sign-off
 specification's limits. The partition is run whole, then the top.
 
 =========================  ==========================================================  ==================================================
-checks                     limit                                                       status (corr_channel-7, neman_corr-5)
+checks                     limit                                                       status (corr_channel-12, neman_corr-11)
 =========================  ==========================================================  ==================================================
 bench                      every run passes on the RTL                                 pass at both levels (CI)
 coverage                   90% of lines and of branches over all runs                  pass at both levels (CI): top 98.3% and 96.2%,
-                                                                                       channel 98.1% and 97.7%
+                                                                                       channel 98.7% and 98.7%
 mutants                    26 of 30 drawn mutants caught, and 14 of 20 in control      pass at both levels (CI): top 27 and 18, channel
-                           logic                                                       27 and 17
+                           logic                                                       27 and 19; survivors below
 gatesim                    every run passes on the synthesised and final netlists,     pass at both levels
                            from three random starts and from all ones
 size, equiv, rtl,          planned cells (35,000 partition, 27,000 top), final         pass at both levels
 structure                  netlist equal to the synthesised one and to the RTL
 crossings                  every crossing and asynchronous input has its scheme        pass at both levels
-slack                      ``func`` and ``shift`` at every corner, with extracted      channel passes (+0.071 ns setup, +0.018 ns hold);
-                           parasitics and 5% derates                                   top fails (setup -2.058 ns on chain heads, hold
-                                                                                       -0.022 and -0.099 ns)
-clocks, electrical         trees, clock slew, port skew; slew, capacitance, fanout     channel: 4 slew misses; top: sample and host
-                                                                                       clocks without a tree, slew and capacitance
-                                                                                       misses at the map SRAMs
-sdc, constrained,          port budgets of :doc:`interface`, no unconstrained path,    pass at both levels
-exceptions                 every exception with its reason
+slack                      ``func`` and ``shift`` at every corner, with extracted      pass: channel +0.116 ns setup, +0.073 ns hold; top
+                           parasitics and 5% derates                                   +0.145 ns setup, +0.062 ns hold (fast)
+clocks, electrical         trees, clock slew, port skew; slew, capacitance, fanout     pass at both levels
+sdc, constrained,          port budgets of :doc:`interface`, no unconstrained path,    pass at both levels; top 16 exceptions, all at
+exceptions                 every exception with its reason                             clock-domain crossings
 placement, macros, grid,   legal placement, every SRAM supply bar on the grid, clean   pass at both levels
 routing, antenna           routing and antennas
-power, ir                  static drop at most 1.0% in a partition and 2.0% at the     pass at both levels (0.106% in the partition)
-                           top
-drc, lvs                   the kit's decks, no waiver                                  channel passes both; top LVS passes, top DRC not
-                                                                                       run to the end
+power, ir                  static drop at most 1.0% in a partition and 2.0% at the     pass at both levels (0.098% in the partition,
+                           top                                                         0.217% at the top)
+drc, lvs                   the kit's decks, no waiver                                  pass at both levels; the top's DRC runs the main
+                                                                                       rules, the partition's the extra ones too
 =========================  ==========================================================  ==================================================
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Each survivor of the mutants check was read against the RTL and the benches.
+The draw follows each expression's text, so the same mutants come back while
+the RTL is frozen. The channel bench gained two directed checks for its
+survivors, each run after its case's vectors have passed: ``case=restart``
+now restarts the channel 0 to 3 cycles after the sample that closes an L5
+interval, which must drop the interval, and ``case=basic`` runs L5 at the
+highest legal code rate over 31 intervals, which must repeat after 25 with the
+Neuman-Hoffman overlay, and on to 2,097,200 samples, which ``L5_SAMPLES``
+must count. They catch mutants 95, 99 and 101 and take the channel's control
+score from 16 to 19 of 20; the four channel runs take 5.7 s together.
+``signoff run signoff/corr_channel.toml --only bench,coverage,mutants,gatesim``
+passed on that bench, with the final netlists of corr_channel-12 (coverage
+98.7% of lines and of branches). What survives:
+
+=======  ========  ==========================================  ==================================================
+level    mutant    change                                      why no test catches it
+=======  ========  ==========================================  ==================================================
+channel  1         ``l5_code.sv:40``, a bit of the             used only when the code moves two chips in one
+                   two-chip look-ahead inverted                sample; code rate and step are each below half a
+                                                               chip, so a sample moves at most one
+channel  7         ``u_l1_count`` bit 25 inverted              long counter: shows after 2^24 L1 samples, 146 ms
+                                                               simulated, against the bench's 20 s budget
+channel  19        ``u_l5_lags.acc_i`` never reset             each lag closes once in block 0 after an
+                                                               assignment or restart, which reloads its
+                                                               accumulator, and that dump is discarded
+channel  107       ``u_ctrl.access`` never reset               while reset is held the write flag, address and
+                                                               read data are 0; the only effect is a read of
+                                                               register 0 in the first cycle, which reads 0 as
+                                                               after reset
+top      8         ``A_REN`` of map SRAM 4 held high           the model writes through, and the word read in a
+                                                               write cycle is never selected: every reader takes
+                                                               ``A_DOUT`` two edges after its own read, and a
+                                                               write cycle grants no reader
+top      23        ``difference_valid`` of channel 3's L5      equivalent: ``difference`` changes only with
+                   epoch held high                             ``difference_valid``, so reloading from it changes
+                                                               nothing
+top      28        test enable of channel 2's clock gate       the gate closes only on an idle, unassigned
+                   held high                                   channel, whose registers then reload their own
+                                                               values or are reloaded before use; only power
+                                                               changes
+top      96        ``v_re[2]`` of channel 2's DFT loaded in    ``v_re[2]`` is read only while odd bins are issued,
+                   every cycle                                 and its source does not change between the pair
+                                                               that loads it and its last use
+top      105       ``u_l5_count`` section 3 bit inverted       long counter: shows after 2^24 L5 samples
+=======  ========  ==========================================  ==================================================
+
+For the five top survivors, all twelve top runs were repeated in a scratch
+build outside the repository, with each mutant on and a monitor hashing
+``reg_ack``, ``reg_rdata``, ``map_data``, ``map_valid``, ``map_last`` and
+``scan_out`` at every ``host_clk`` edge: every output was identical to the
+unmutated run at every edge, while two caught mutants, as a control, changed
+the hash. A miter of ``code_epoch`` and its mutated copy proved mutant 23
+equivalent there (SymbiYosys, abc pdr); a miter of ``dft8`` for mutant 96 was
+still undecided after 15 minutes, so mutant 96 rests on the argument above and
+on the output comparison. Neither the monitor nor the miters are kept in the
+repository. The tool sets aside survivors like 8 and 28 (reads that no output
+uses, a clock gate's test pin), but its analysis does not finish on a design
+of this size, so they stay counted as survivors.
 
 Own checks
 ----------
@@ -167,7 +226,7 @@ fail on a bad input, and a script that cannot run fails. While a target is
 unmet it stands in ``signoff/pending`` under a key of its own, with its figure.
 
 ========================  ==================================================  ==============================================
-check (``make check-``)   what it holds                                       result (corr_channel-7, neman_corr-5)
+check (``make check-``)   what it holds                                       result (corr_channel-12, neman_corr-11)
 ========================  ==================================================  ==============================================
 floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pass, 22 of 22; fails as it must on a channel
 (``channel-check``)       channel to :doc:`floorplan`: routing layers,        held to the west pin edge (CI)
@@ -189,24 +248,37 @@ floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pa
                           ``scan_out`` on one clock, every scan flop on a     fails on a channel netlist with one chain
                           chain, a random pattern out unchanged after its     broken
                           length, no unknown after the flush
-``clock``                 ``core_clk`` insertion to every flop and SRAM       insertion 4.686 ns, partition skew 0.425 ns,
-                          (5.1 ns), skew block-wide (0.8 ns) and in the       gate spread 0 ps and every enable's slack
-                          partition (0.5 ns), the six gates' spread           (3.3 to 4.7 ns) pass; block skew 1.022 ns
-                          (150 ps), and the trunk report                      fails; the bad run with one gate moved 1 mm
-                                                                              fails on its spread
-``utilisation``           placed cells and macros over the channel's core,    52.65%, fails; a copy padded to 55% fails
+``clock``                 ``core_clk`` insertion to every flop and SRAM       pass: insertion 4.682 ns, block skew 0.688 ns,
+                          (5.1 ns), skew block-wide (0.8 ns) and in the       partition skew 0.374 ns, gate spread 1 ps,
+                          partition (0.5 ns), the six gates' spread           every enable's slack 2.48 to 4.30 ns; the
+                          (150 ps), and the trunk report                      trunk report passes 19 of 19 items in each
+                                                                              corner and mode; the bad run with one gate
+                                                                              moved 1 mm fails on its spread, and the trunk
+                                                                              report fails with its spread limit at 0, with
+                                                                              no antenna diode admitted, on a cut SPEF and
+                                                                              without a database
+``scan-paths``            on the routed databases of both levels: each chain  pass at both levels (4 and 23 chains, 5,000
+                          head reaches its scan data input and each tail its  and 6,488 scan flops); fails on a top with an
+                          port through buffer-like cells only, each scan      AND gate on a chain head and on one with a
+                          enable comes from ``scan_en``, and chain and flop   scan enable on a data net
+                          counts match
+``utilisation``           placed cells and macros over the channel's core,    52.06%, pass; a copy padded to 55% fails
                           fill and decap aside, 51.5% to 52.5%
 ``channel-widths``,       plain channels between stacked partitions at most   37.8 um, pass; each partition's region,
-``partition-placement``   40 um; each partition's arm, orientation and pin    orientation and pin edge pass (23 of 23);
-                          edge as :doc:`floorplan` gives                      a moved and a turned copy fail
-``idle-power``            standard-cell power of ``+test=idle`` against       12.1 of 145.0 mW, 8.3%, pass; fails with the
-                          ``+test=workload`` at the typical corner, with      workload's activity in place of the idle
-                          activity from the benches on the final netlists     one
+``partition-placement``   40 um; each partition's arm, orientation and pin    orientation and pin edge pass (23 of 23); a 45
+                          edge as :doc:`floorplan` gives                      um channel, a moved and a turned copy fail
+``idle-power``            standard-cell power of ``+test=idle`` against       14.1 of 145.0 mW, 9.7%, pass; fails with the
+                          ``+test=workload`` at the typical corner, with      workload's activity in place of the idle one
+                          activity from the benches on the final netlists
                           and parasitics of both levels, at most 18%
-``flat-timing``           the top's and the channels' final netlists with     fails: setup -2.370 ns (func, slow) at the
-                          their parasitics in one session per corner and      chain heads, hold -0.155 ns (shift, fast);
-                          mode, every driver annotated: no negative setup     shift slow passes, typical not run; fails as
-                          or hold slack                                       it must without one partition's parasitics
+``partition-boundary``    every net across a partition edge against the       732 of 732 pins within it, pass; fails on a
+                          partition's port context: the load on each output   tighter context
+                          and the transition at each input at the top, slow
+                          corner, with sign-off's extraction
+``flat-timing``           the top's and the channels' final netlists with     pass in all six sessions: worst setup +0.145
+                          their parasitics in one session per corner and      ns (func, slow), worst hold +0.062 ns (fast);
+                          mode, every driver annotated: no negative setup     fails as it must without one partition's
+                          or hold slack                                       parasitics
 ========================  ==================================================  ==============================================
 
 The idle figure rests on activity that reaches about one net in six straight

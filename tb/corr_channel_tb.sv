@@ -195,7 +195,9 @@ module corr_channel_tb;
         return written[r];
     endfunction
 
-    // dft_ stream check
+    // dft_ stream check; the directed checks keep their beats instead
+    bit   directed = 1'b0;
+    logic [43:0] directed_beats [$];
     bit   stream_active = 1'b0;
     int   active_band = -1;
     int   bins_left = 0;
@@ -217,7 +219,9 @@ module corr_channel_tb;
         prev_stall = rst_n && dft_valid && !dft_ready;
         prev_beat = beat;
 
-        if (rst_n && dft_valid && dft_ready) begin
+        if (rst_n && dft_valid && dft_ready && directed) begin
+            directed_beats.push_back(beat);
+        end else if (rst_n && dft_valid && dft_ready) begin
             beats_seen++;
             band = int'(dft_band);
             if (!stream_active) fail("dft_ beat while the channel should be quiet");
@@ -344,6 +348,132 @@ module corr_channel_tb;
         smp_restart <= 1'b0;
     endtask
 
+    // directed checks
+    localparam int L5_COUNT_MODULUS = 40920;
+    localparam int INTERVAL_BEATS = 8 * LAGS + 1;
+
+    task automatic release_channel();
+        int waited;
+        ctl_write(0, 32'h0);
+        waited = 0;
+        while (sts_running && waited < 4000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (sts_running) fail("sts_running still high 4000 cycles after release");
+    endtask
+
+    // L5 samples on consecutive cycles, L1 idle
+    task automatic send_l5(input int count, input logic [3:0] i, input logic [3:0] q, input int first_count);
+        for (int n = 0; n < count; n++) begin
+            @(negedge clk);
+            smp_l5_valid <= 1'b1;
+            smp_l5_i <= i;
+            smp_l5_q <= q;
+            smp_l5_count <= 16'((first_count + n) % L5_COUNT_MODULUS);
+        end
+        @(negedge clk);
+        smp_l5_valid <= 1'b0;
+    endtask
+
+    task automatic pulse_restart();
+        @(negedge clk);
+        smp_restart <= 1'b1;
+        restart_quiet = 8;
+        @(negedge clk);
+        smp_restart <= 1'b0;
+    endtask
+
+    // A restart that lands while the last partial of an L5 interval is on its way to the SRAM
+    // must drop the interval. Offsets 0 to 3 count cycles from that last sample to the restart.
+    task automatic check_restart_at_last_dump();
+        int length;
+        length = LAGS + 8;
+        watchdog_ns = $realtime + 200000.0 * period_ns;
+        directed = 1'b1;
+        ctl_write(7, {2'b00, 14'(length), 2'b00, 14'(length)});
+        for (int offset = 0; offset < 4; offset++) begin
+            release_channel();
+            directed_beats.delete();
+            ctl_write(0, 32'h1);
+            repeat (4) @(posedge clk);
+            send_l5(8 * length + LAGS - 1, 4'd3, 4'd2, 0);
+            fork
+                send_l5(1, 4'd3, 4'd2, 8 * length + LAGS - 1);
+                begin
+                    repeat (offset) @(negedge clk);
+                    pulse_restart();
+                end
+            join
+            for (int k = 0; k < 30 * INTERVAL_BEATS; k++) begin
+                @(posedge clk);
+                if (dft_valid) begin
+                    fail($sformatf("restart %0d cycles after the last L5 sample of an interval: dft_valid rose", offset));
+                    break;
+                end
+            end
+        end
+        release_channel();
+        directed = 1'b0;
+    endtask
+
+    // The L5 code with its Neuman-Hoffman overlay repeats every 20 code periods (204,600 chips).
+    // At a code rate of 2^31 - 1 that is 409,200 samples, exactly 25 intervals of 16,368, and
+    // the millisecond count repeats too, so intervals 1 to 6 must come out again as 26 to 31.
+    // Interval 0 is left out because its first sample is the only one whose chip does not
+    // repeat (its phase is a whole chip). A wrong overlay wrap shows from code period 20 on.
+    // The samples then go on until L5_SAMPLES has carried into bit 21 (2,097,152 samples).
+    task automatic check_overlay_wrap();
+        localparam int LENGTH = 2046;
+        localparam int REPEAT = 25;
+        localparam int INTERVALS = 32;
+        localparam int COUNTED = (1 << 21) + 48;
+        int total;
+        int extra_samples;
+        int waited;
+        int first;
+        int second;
+        directed = 1'b1;
+        release_channel();
+        ctl_write(4, 32'h0);
+        ctl_write(6, 32'h7FFF_FFFF);
+        ctl_write(7, {2'b00, 14'(LENGTH), 2'b00, 14'(LAGS + 8)});
+        ctl_write(8, 32'h0000_0030);
+        directed_beats.delete();
+        ctl_write(0, 32'h1);
+        repeat (4) @(posedge clk);
+        total = 8 * LENGTH * INTERVALS + LAGS;
+        extra_samples = COUNTED - total;
+        watchdog_ns = $realtime + (real'(total + extra_samples) + 100000.0) * period_ns;
+        send_l5(total, 4'd5, 4'hD, 0);
+        waited = 0;
+        while (directed_beats.size() < INTERVALS * INTERVAL_BEATS && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (directed_beats.size() != INTERVALS * INTERVAL_BEATS) begin
+            fail($sformatf("overlay wrap: %0d L5 beats, expected %0d", directed_beats.size(), INTERVALS * INTERVAL_BEATS));
+        end else begin
+            for (int j = 1; j + REPEAT < INTERVALS; j++) begin
+                for (int b = 0; b < INTERVAL_BEATS; b++) begin
+                    first = j * INTERVAL_BEATS + b;
+                    second = (j + REPEAT) * INTERVAL_BEATS + b;
+                    if (directed_beats[second] !== directed_beats[first] || directed_beats[first][40] !== 1'b1) begin
+                        fail($sformatf("overlay wrap: interval %0d beat %0d is %011h, interval %0d gave %011h",
+                                       j + REPEAT, b, directed_beats[second], j, directed_beats[first]));
+                        break;
+                    end
+                end
+            end
+        end
+
+        // sample count past bit 21
+        send_l5(extra_samples, 4'd5, 4'hD, total);
+        expect_ctl(24, 32'(COUNTED), '1, "L5_SAMPLES after the overlay check");
+        release_channel();
+        directed = 1'b0;
+    endtask
+
     // watchdog
     real watchdog_ns = 5.0e6;
 
@@ -450,6 +580,10 @@ module corr_channel_tb;
         for (int r = 1; r <= 8; r++) expect_ctl(r, final_value(r), REG_MASK[r], "configuration after release");
 
         $display("beats checked: %0d of %0d", beats_seen, exp_total);
+
+        // directed checks, once the vectors have passed
+        if (errors == 0 && case_name == "restart") check_restart_at_last_dump();
+        if (errors == 0 && case_name == "basic") check_overlay_wrap();
         finish_run();
     end
 

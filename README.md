@@ -69,7 +69,7 @@ own checks' figures from the same run's logs.
 | IR drop | 1.0% partition, 2.0% top | 0.098% partition, 0.217% top | both | met |
 | sample rate, workload | at least 57.25 MS/s | 57.288 MS/s | `neman_corr_tb +test=workload` | met |
 | antennas across the partition edge | ratio up to 220 may stand in the stricter deck | worst 203.7 (SRAM input) | neman_corr-11 | met |
-| benches, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass at both levels | signoff | met |
+| benches, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass at both levels: top 27 and 18, channel 27 and 19 (survivors in `doc/verification.rst`) | signoff | met |
 
 The requirements' estimate of about 83,500 placed cells cannot be reached with
 this datapath. Each channel holds 96 accumulators of 24 bits, and without a
@@ -107,6 +107,10 @@ Known weaknesses, not yet acted on:
 - The repair round's own figures are optimistic for the wires it adds: on
   neman_corr-11 its second round read +0.102 ns of setup and +0.018 ns of hold
   after routing (sign-off: +0.145 and +0.062 ns).
+- Nine mutants survive the benches (four in the channel, five at the top),
+  none of them reachable by a short legal test as far as the RTL was read;
+  each is listed with its reason in `doc/verification.rst`. Two of them are
+  long counters that show only after 2^24 samples.
 - The top's hold margin is +0.062 ns at the fast corner (+0.111 ns on
   neman_corr-10), on the write data into map SRAM 7 (`A_DIN[12]`).
 
