@@ -10,7 +10,10 @@ constraints in :doc:`constraints`.
 
 Unless another run is named, every figure here comes from the routed top of
 run neman_corr-11 and the routed partition of run corr_channel-12, which one
-``make signoff`` built from a clean checkout of commit 8076987. What is still
+``make signoff`` built from a clean checkout of commit 8076987. The same
+command at commit ecbaadb repeated both levels byte for byte in their final
+netlists and the top's DEF (corr_channel-13 and neman_corr-12), with every
+own check passing. What is still
 open is listed at the end. Coordinates are in um, with the origin at the
 block's southwest corner and the block in R0.
 
@@ -394,8 +397,9 @@ In that ``make signoff`` the trunk report failed on its network rule, because
 the repair round's antenna repair had put two antenna diodes (``ANTENNA_36``
 and ``ANTENNA_138``) on ``core_clk`` nets. The rule now admits one antenna
 diode (sg13g2_antennanp) on each clock net. ``make trunk-report`` with that
-rule was run again on the neman_corr-11 database, outside ``make signoff``, and
-passes at both corners in both modes.
+rule was run again on the neman_corr-11 database and passes at both corners in
+both modes, and the next ``make signoff`` (commit ecbaadb, corr_channel-13 and
+neman_corr-12, the same layout) passed every level and every own check.
 
 Some checks have not been run on these databases or ran only in part:
 

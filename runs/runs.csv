@@ -33,3 +33,5 @@ neman_corr-10,signoff,0.038,0.000,0.111,0,0,814927,40216
 neman_corr-trial-aid,signoff,0.121,0.000,0.106,0,0,829994,41221
 corr_channel-12,signoff,0.116,0.000,0.073,0,0,741828,42462
 neman_corr-11,signoff,0.145,0.000,0.062,0,0,830142,41225
+corr_channel-13,signoff,0.116,0.000,0.073,0,0,741828,42462
+neman_corr-12,signoff,0.145,0.000,0.062,0,0,830142,41225

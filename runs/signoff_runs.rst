@@ -6,6 +6,77 @@ at each level and then every own check with its bad-input run. Each run here
 was made in a fresh clone whose ``build/`` was a link to a new, empty folder
 under /var/cache, with ``SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``.
 
+One invocation at ecbaadb (corr_channel-13, neman_corr-12)
+----------------------------------------------------------
+
+One ``make signoff`` from an empty build folder at ecbaadb, the commit whose
+trunk report admits one antenna diode a clock net. It started at 15:04 and ran
+to its end without a stop or a restart, in 3 h 58 min 54 s (``time`` wall
+clock; 1,256 min of user time). Beside it ran, at times, the release runs of
+the previous run's databases, a CI dry run and two bench runs (mutants,
+coverage, gate-level), so the repair round took 69 min:
+
+=======================================  ===========  =======
+step                                     ended        elapsed
+=======================================  ===========  =======
+partition, synthesis to views            15:50        46 min
+top, synthesis to routing                16:49        1 h 45
+partition sign-off (beside the top)      16:54        1 h 50
+top, repair round (two rounds)           17:58        2 h 54
+top, final stage                         18:02        2 h 58
+top sign-off                             18:40        3 h 36
+own checks and their bad-input runs      19:02        3 h 59
+=======================================  ===========  =======
+
+::
+
+    SIGNOFF PASS neman_corr: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    own checks: all passed
+    make signoff: every level and own check passed
+
+Both levels repeat the run at 8076987 exactly: the final netlists of both
+levels and the top's final DEF are byte for byte those of corr_channel-12 and
+neman_corr-11 (the GDS files differ only in their bytes, which carry the
+time of writing), the repair round printed the same lines, and
+``runs/signoff.csv``, renewed by ``--record``, came out unchanged. Sign-off's
+figures are therefore those of that run: top setup +0.145 ns, hold +0.062 ns
+(fast), 40,266 timed endpoints, 16 exceptions and 13,722 excepted endpoints,
+none outside a clock-domain crossing, 108.37 mW; partition setup +0.116 ns,
+hold +0.073 ns.
+
+All twelve own checks passed and all twelve bad-input runs failed as they
+must. Their lines equal those of the run at 8076987, apart from the trunk
+report, which now passes (``runs/trunk_neman_corr-11.txt`` is its report here
+too, line for line apart from the database path):
+
+=========================  ==================================================  ======
+own check                  figure                                              result
+=========================  ==================================================  ======
+four-state reset           0 unknown control outputs at 3,182 instants         pass
+sample latency             4 cycles in every channel and band                  pass
+scan shift                 23 chains of both levels, 26,488 flops, 0           pass
+                           mismatches
+clock                      insertion 4.682 ns, block skew 0.688 ns,            pass
+                           partition skew 0.374 ns, gate spread 1 ps
+trunk report               slow and fast, func and shift, 19 of 19 each; 2     pass
+                           antenna diodes on 2 clock nets
+scan paths                 heads, tails, enables and counts at both levels     pass
+utilisation                52.06%                                              pass
+channel widths, placement  37.8 um; 23 of 23 floorplan items                   pass
+partition boundary         732 of 732 pins within the port context             pass
+idle power                 14.1 mW, 9.7% of the workload's 145.0 mW            pass
+flat timing                six sessions; worst setup +0.145 ns, hold +0.062    pass
+                           ns
+=========================  ==================================================  ======
+
+The release runs, the strict antenna deck and ``make views`` ran on the
+databases of the run at 8076987 (below), which these repeat. The channel
+bench of 0696a87, which came after this run, was judged by ``signoff run
+--only bench,coverage,mutants,gatesim`` on the final netlists of
+corr_channel-12 (``doc/verification.rst``, "Mutant survivors"), not by a full
+run.
+
 One invocation at 8076987 (corr_channel-12, neman_corr-11)
 ----------------------------------------------------------
 

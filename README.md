@@ -19,27 +19,31 @@ and up the bend column.
 
 ## Status
 
-Both levels are **signed off** on the runs of one `make signoff` from a clean
-checkout at `8076987`, with an empty build folder (3 h 54 min,
-`runs/signoff_runs.rst`):
+Both levels are **signed off**, and every own check passes, in one
+`make signoff` from a clean checkout at `ecbaadb` with an empty build folder
+(3 h 59 min, `runs/signoff_runs.rst`):
 
-- `corr_channel-12`: SIGNOFF PASS (28 checks, DRC with the kit's extra rules
+- `corr_channel-13`: SIGNOFF PASS (28 checks, DRC with the kit's extra rules
   and LVS among them).
-- `neman_corr-11`: SIGNOFF PASS (29 checks): setup +0.145 ns, hold
+- `neman_corr-12`: SIGNOFF PASS (29 checks): setup +0.145 ns, hold
   +0.062 ns, 16 exceptions and 13,722 excepted endpoints, none of them outside
   a clock-domain crossing.
-- Eleven of the twelve own checks passed in that run, and all twelve bad-input
-  runs failed as they must. The trunk report (`make trunk-report`) failed
-  there: its rule for the loads of the core_clk network did not admit the two
-  antenna diodes (`ANTENNA_36`, `ANTENNA_138`) that the repair round's antenna
-  repair put on clock nets. Since `ecbaadb` it admits one diode a clock net
-  (counted and named in the report), and on the same databases it passes in
-  all four corner and mode sessions; its bad-input run, with no diode admitted,
-  fails as it must (`runs/trunk_neman_corr-11.txt`).
-- `signoff run --release` at `ecbaadb` on the same databases: SIGNOFF PASS
-  at both levels (29 checks for corr_channel-12, 30 for neman_corr-11, the
-  record check among them).
+- All twelve own checks passed, and all twelve bad-input runs failed as they
+  must: `make signoff: every level and own check passed`.
+- These runs repeat corr_channel-12 and neman_corr-11, of the same command at
+  `8076987`, byte for byte in their final netlists and the top's DEF, and
+  every sign-off figure is the same. The table below names those runs, on
+  which the strict antenna deck, `make views` and the release runs were made.
+  At `8076987` the trunk report had failed on two antenna diodes
+  (`ANTENNA_36`, `ANTENNA_138`) that the repair round's antenna repair put on
+  core_clk nets; since `ecbaadb` it admits one diode a clock net, counted and
+  named in the report (`runs/trunk_neman_corr-11.txt`).
+- `signoff run --release` at `ecbaadb` on corr_channel-12 and neman_corr-11:
+  SIGNOFF PASS at both levels (29 and 30 checks, the record check among them).
 - `signoff/pending` is empty.
+- The channel bench gained two directed checks after that run (`0696a87`);
+  `signoff run --only bench,coverage,mutants,gatesim` passed on it with the
+  final netlists of corr_channel-12, and the CI dry run passed at that commit.
 
 The top's DRC runs the kit's main rules only, as sign-off does above 10,000
 cells. Figures come from `runs/signoff_runs.rst` and `runs/signoff.csv`; the
@@ -163,7 +167,7 @@ database from its extraction and routes it again (`flow/common/eco.tcl`); the
 top runs a second round of the same script on its routed result
 (`ECO_ROUNDS = 2`). `make signoff` runs the partition's
 sign-off beside the top's flow; from an empty build folder it took about
-3 h 54 min on 15 cores (`runs/signoff_runs.rst`).
+3 h 54 to 3 h 59 min on 15 cores (`runs/signoff_runs.rst`).
 
 ## RTL freeze
 
