@@ -108,9 +108,11 @@ Known weaknesses, not yet acted on:
   views with an ideal clock edge, while `make check-clock` drives `clk` through
   the specification's sg13g2_buf_4, so the two read block skew 0.616 and
   0.688 ns on the same layout.
-- The repair round's own figures are optimistic for the wires it adds: on
-  neman_corr-11 its second round read +0.102 ns of setup and +0.018 ns of hold
-  after routing (sign-off: +0.145 and +0.062 ns).
+- The repair round's own figures do not match sign-off's. On neman_corr-11 its
+  second round read +0.102 ns of setup and +0.018 ns of hold after routing,
+  against sign-off's +0.145 and +0.062 ns, so there it was pessimistic. On
+  neman_corr-8 it had read +0.111 ns of setup before routing its new cells,
+  where sign-off then found -0.064 ns.
 - Nine mutants survive the benches (four in the channel, five at the top),
   none of them reachable by a short legal test as far as the RTL was read;
   each is listed with its reason in `doc/verification.rst`. Two of them are
