@@ -35,7 +35,8 @@ module aid_in (
     output logic [23:0] arm_target,
 
     output logic        overflow,
-    output logic        reject
+    output logic        reject,
+    output logic        busy
 );
 
     localparam int WORD = 62;
@@ -201,5 +202,7 @@ module aid_in (
     assign arm_band = work_band;
     assign arm_kind = work_kind;
     assign arm_target = work_target;
+
+    assign busy = !fifo_empty || (state != S_IDLE);
 
 endmodule

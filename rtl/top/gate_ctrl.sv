@@ -2,9 +2,10 @@
 //
 // One ctl_ access a cycle is granted (aid_in first, then delay_loop and reg_port in turn) and
 // held in the channel's ctl_ register for the cycle in which the channel's gate opens. The maps
-// and estimator gates share one enable term, so the units behind them always see the same
-// edges and none of their handshakes straddles a closed gate. Assign bits and clear pulses
-// for those units change only in cycles whose next edge reaches them.
+// and estimator gates open only for work: each has its own wake terms and enable register, and
+// a gate also passes the edge after any cycle in which its wake terms are up, so a pulse that
+// one region hands the other, or a beat raised as the enable falls, still meets an edge. Assign
+// bits and clear pulses for those units change only in cycles whose next edge reaches them.
 module gate_ctrl (
     input  logic             clk,
     input  logic             rst_n,
@@ -53,13 +54,26 @@ module gate_ctrl (
     output logic [3:0]       clear_est,
     output logic [3:0]       clear_loop,
 
-    // units behind the maps and estimator gates
+    // maps wake terms
+    input  logic [3:0]       dft_valid,
+    input  logic             skid_holding,
     input  logic             map_unit_busy,
+    input  logic             readout_request,
+    input  logic             map_readout_busy,
+    input  logic             est_reading,
+
+    // estimator wake terms
+    input  logic             map_done,
     input  logic             edge_est_busy,
     input  logic             delay_loop_busy,
-    input  logic             map_readout_busy,
-    output logic             back_open,
-    output logic             back_clocked
+    input  logic             aid_busy,
+
+    // enables as seen by the regions' neighbours
+    output logic             maps_open,
+    output logic             maps_gate_en,
+    output logic             maps_clocked,
+    output logic             est_open,
+    output logic             est_gate_en
 );
 
     // cycles a channel gate stays open after an access or an apply marker
@@ -79,12 +93,11 @@ module gate_ctrl (
 
     logic [3:0]       ch_en;
     logic [3:0]       assign_change;
-    logic             back_en_next;
-    logic             maps_en;
-    logic             est_en;
+    logic             maps_en_next;
+    logic             est_en_next;
 
     // delay_loop sees a grant only when its gate passes the next edge
-    assign loop_live = loop_req && est_en;
+    assign loop_live = loop_req && est_open;
 
     // arbitration
     assign aid_gnt = aid_req;
@@ -159,6 +172,13 @@ module gate_ctrl (
         end
     end
 
+    // assertions start at the first reset, because the state before it is arbitrary
+    logic reset_seen = 1'b0;
+
+    always @(negedge rst_n) begin
+        reset_seen <= 1'b1;
+    end
+
     // channel gates
     for (genvar c = 0; c < 4; c++) begin : g_ch_en
         logic [2:0] linger;
@@ -188,6 +208,13 @@ module gate_ctrl (
         end
 
         assign ch_en[c] = en;
+
+        // a ctl_ access reaches the channel at the next edge
+        always_ff @(posedge clk) begin
+            if (rst_n && reset_seen) begin
+                access_into_channel: assert (!ctl_valid[c] || en);
+            end
+        end
     end
 
     clk_gate u_gate_ch0 (
@@ -233,34 +260,39 @@ module gate_ctrl (
         end
     end
 
-    // maps and estimator gates
-    assign back_en_next = (|assigned) || (|assign_change) || map_unit_busy || edge_est_busy ||
-                          delay_loop_busy || map_readout_busy;
+    // maps and estimator wake terms
+    assign maps_en_next = (|dft_valid) || skid_holding || map_unit_busy || readout_request ||
+                          map_readout_busy || est_reading || (|assign_change);
+    assign est_en_next = map_done || edge_est_busy || delay_loop_busy || aid_busy || (|assign_change);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            maps_en <= 1'b1;
-            est_en <= 1'b1;
-            back_clocked <= 1'b0;
+            maps_open <= 1'b1;
+            est_open <= 1'b1;
+            maps_clocked <= 1'b0;
         end else begin
-            maps_en <= back_en_next;
-            est_en <= back_en_next;
-            back_clocked <= est_en;
+            maps_open <= maps_en_next;
+            est_open <= est_en_next;
+            maps_clocked <= maps_gate_en;
         end
     end
 
-    assign back_open = est_en;
+    // The gate takes the register's input as well as its output. It then passes the edge
+    // after a wake term first rises, and the edge after the register falls if a wake term
+    // rose in that cycle. Ready and grant toward a region are qualified by the register alone.
+    assign maps_gate_en = maps_en_next || maps_open;
+    assign est_gate_en = est_en_next || est_open;
 
     clk_gate u_gate_maps (
         .clk     (clk),
-        .en      (maps_en),
+        .en      (maps_gate_en),
         .test_en (scan_en),
         .gclk    (maps_clk)
     );
 
     clk_gate u_gate_est (
         .clk     (clk),
-        .en      (est_en),
+        .en      (est_gate_en),
         .test_en (scan_en),
         .gclk    (est_clk)
     );

@@ -440,6 +440,6 @@ module map_readout #(
     assign map_data = fifo_rdata[31:0];
     assign map_last = fifo_rdata[32];
 
-    assign busy = queue_count != 3'd0 || state != IDLE || inflight != 4'd0;
+    assign busy = queue_count != 3'd0 || state != IDLE || inflight != 4'd0 || fifo_blocked;
 
 endmodule

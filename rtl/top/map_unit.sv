@@ -801,6 +801,7 @@ module map_unit #(
     end
 
     assign busy = |offer || take_valid || decide_valid || mag_valid || iprod_valid || qprod_valid
-        || square_valid || sum_valid || power_valid || merge_valid || carry_valid || write_valid || done_valid;
+        || square_valid || sum_valid || power_valid || merge_valid || carry_valid || write_valid || done_valid
+        || est_gnt_d1 || est_rvalid || rd_gnt_d1 || rd_rvalid;
 
 endmodule

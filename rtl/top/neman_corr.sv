@@ -155,8 +155,11 @@ module neman_corr #(
     logic [3:0]             assigned_maps;
     logic [3:0]             clear_est;
     logic [3:0]             clear_loop;
-    logic                   back_open;
-    logic                   back_clocked;
+    logic                   maps_open;
+    logic                   maps_gate_en;
+    logic                   maps_clocked;
+    logic                   est_open;
+    logic                   est_gate_en;
 
     // channel streams
     logic [3:0]             ch_dft_valid;
@@ -169,6 +172,7 @@ module neman_corr #(
     logic [3:0][15:0]       ch_dft_i;
     logic [3:0][15:0]       ch_dft_q;
     logic [3:0][3:0]        ch_scan_out;
+    logic                   skid_ready;
 
     logic [3:0]             dft_valid;
     logic [3:0]             dft_ready;
@@ -196,6 +200,7 @@ module neman_corr #(
     logic                   est_band;
     logic [8:0]             est_addr;
     logic                   est_gnt;
+    logic                   est_req_open;
     logic                   est_rvalid;
     logic [31:0]            est_rdata;
     logic                   mem_req;
@@ -228,6 +233,7 @@ module neman_corr #(
     logic                   edge_est_busy;
     logic                   delay_loop_busy;
     logic                   map_readout_busy;
+    logic                   aid_busy;
 
     // reset synchronisers
     reset_sync u_core_rst (
@@ -317,7 +323,7 @@ module neman_corr #(
         .aid_res_band    (aid_res_band),
         .aid_res_kind    (aid_res_kind),
         .aid_res_ok      (aid_res_ok),
-        .loop_res_valid  (loop_res_valid && back_open),
+        .loop_res_valid  (loop_res_valid && est_open),
         .loop_res_ch     (loop_res_ch),
         .loop_res_band   (loop_res_band),
         .loop_res_kind   (loop_res_kind),
@@ -327,12 +333,12 @@ module neman_corr #(
         .aid_arm_band    (aid_arm_band),
         .aid_arm_kind    (aid_arm_kind),
         .aid_arm_target  (aid_arm_target),
-        .loop_arm_valid  (loop_arm_valid && back_open),
+        .loop_arm_valid  (loop_arm_valid && est_open),
         .loop_arm_ch     (loop_arm_ch),
         .loop_arm_band   (loop_arm_band),
         .loop_arm_kind   (loop_arm_kind),
         .loop_arm_target (loop_arm_target),
-        .loop_rel_valid  (loop_rel_valid && back_open),
+        .loop_rel_valid  (loop_rel_valid && est_open),
         .loop_rel_ch     (loop_rel_ch),
         .loop_rel_band   (loop_rel_band),
         .loop_rel_kind   (loop_rel_kind),
@@ -377,11 +383,12 @@ module neman_corr #(
         .arm_kind   (aid_arm_kind),
         .arm_target (aid_arm_target),
         .overflow   (aid_overflow),
-        .reject     (aid_reject)
+        .reject     (aid_reject),
+        .busy       (aid_busy)
     );
 
-    // register port; a pulse from the maps gate is taken only in the cycle after an edge passed,
-    // because a stopped gate would otherwise hold it high
+    // register port; a pulse from the maps region is taken only in the cycle after its edge
+    // passed, because a stopped gate would otherwise hold it high
     reg_port u_regs (
         .host_clk      (host_clk),
         .host_rst_n    (host_rst_sync_n),
@@ -417,7 +424,7 @@ module neman_corr #(
         .aid_overflow  (aid_overflow),
         .aid_late      (aid_late),
         .aid_reject    (aid_reject),
-        .map_overrun   (overrun_event & {4{back_clocked}}),
+        .map_overrun   (overrun_event & {4{maps_clocked}}),
         .l1_count      (l1_count),
         .l5_count      (l5_count),
         .drop_l1       (drop_l1),
@@ -471,12 +478,21 @@ module neman_corr #(
         .assigned_maps    (assigned_maps),
         .clear_est        (clear_est),
         .clear_loop       (clear_loop),
+        .dft_valid        (ch_dft_valid),
+        .skid_holding     (dft_valid[0] || !skid_ready),
         .map_unit_busy    (map_unit_busy),
+        .readout_request  (rd_valid),
+        .map_readout_busy (map_readout_busy),
+        .est_reading      (est_req),
+        .map_done         (done_valid),
         .edge_est_busy    (edge_est_busy),
         .delay_loop_busy  (delay_loop_busy),
-        .map_readout_busy (map_readout_busy),
-        .back_open        (back_open),
-        .back_clocked     (back_clocked)
+        .aid_busy         (aid_busy),
+        .maps_open        (maps_open),
+        .maps_gate_en     (maps_gate_en),
+        .maps_clocked     (maps_clocked),
+        .est_open         (est_open),
+        .est_gate_en      (est_gate_en)
     );
 
     // channels
@@ -623,7 +639,9 @@ module neman_corr #(
     // partition chains run straight to the ports; the top's chains are stitched in layout
     assign scan_out = {7'd0, ch_scan_out[3], ch_scan_out[2], ch_scan_out[1], ch_scan_out[0]};
 
-    // u_ch0's stream crosses the bend through one register stage
+    // u_ch0's stream crosses the bend through one register stage. Its ready, like map_unit's,
+    // is held low while the maps enable register is clear, since a stopped stage keeps its last
+    // ready.
     skid_buffer #(
         .WIDTH (43)
     ) u_ch0_skid (
@@ -631,16 +649,18 @@ module neman_corr #(
         .rst_n     (rst_n),
         .flush     (!assigned_maps[0]),
         .in_valid  (ch_dft_valid[0]),
-        .in_ready  (ch_dft_ready[0]),
+        .in_ready  (skid_ready),
         .in_data   ({ch_dft_hdr[0], ch_dft_start[0], ch_dft_band[0], ch_dft_lag[0], ch_dft_bin[0], ch_dft_i[0], ch_dft_q[0]}),
         .out_valid (dft_valid[0]),
         .out_ready (dft_ready[0]),
         .out_data  ({dft_hdr[0], dft_start[0], dft_band[0], dft_lag[0], dft_bin[0], dft_i[0], dft_q[0]})
     );
 
+    assign ch_dft_ready[0] = skid_ready && maps_open;
+
     for (genvar c = 1; c < 4; c++) begin : g_dft
         assign dft_valid[c] = ch_dft_valid[c];
-        assign ch_dft_ready[c] = dft_ready[c];
+        assign ch_dft_ready[c] = dft_ready[c] && maps_open;
         assign dft_hdr[c] = ch_dft_hdr[c];
         assign dft_start[c] = ch_dft_start[c];
         assign dft_band[c] = ch_dft_band[c];
@@ -649,6 +669,9 @@ module neman_corr #(
         assign dft_i[c] = ch_dft_i[c];
         assign dft_q[c] = ch_dft_q[c];
     end
+
+    // the estimator's reads are granted only while the maps enable register is set
+    assign est_req_open = est_req && maps_open;
 
     // map accumulation
     map_unit u_map (
@@ -674,7 +697,7 @@ module neman_corr #(
         .done_epoch_l1 (done_epoch_l1),
         .done_epoch_l5 (done_epoch_l5),
         .readout_done  (readout_done),
-        .est_req       (est_req),
+        .est_req       (est_req_open),
         .est_ch        (est_ch),
         .est_band      (est_band),
         .est_addr      (est_addr),
@@ -803,5 +826,28 @@ module neman_corr #(
         .busy         (map_readout_busy),
         .rd_sequence  (rd_sequence)
     );
+
+    // No beat, request or access is taken in a cycle whose next edge misses its region. The
+    // checks start at the first core reset, because the state before it is arbitrary.
+    logic loop_taken;
+    logic reset_seen = 1'b0;
+
+    assign loop_taken = loop_ctl_gnt || (est_open && (loop_res_valid || loop_arm_valid || loop_rel_valid));
+
+    always @(negedge rst_n) begin
+        reset_seen <= 1'b1;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (rst_n && reset_seen) begin
+            beat_into_maps: assert (!(|(ch_dft_valid & ch_dft_ready)) || maps_gate_en);
+            map_into_estimator: assert (!done_valid || est_gate_en);
+            estimate_into_readout: assert (!rd_valid || maps_gate_en);
+            map_read_granted: assert (!est_gnt || (maps_gate_en && est_gate_en));
+            loop_request_taken: assert (!loop_taken || est_gate_en);
+            clear_into_estimator: assert (!(|clear_est || |clear_loop) || est_gate_en);
+            assign_into_maps: assert (!(|clear_loop) || maps_gate_en);
+        end
+    end
 
 endmodule
