@@ -639,16 +639,17 @@ module neman_corr #(
     // partition chains run straight to the ports; the top's chains are stitched in layout
     assign scan_out = {7'd0, ch_scan_out[3], ch_scan_out[2], ch_scan_out[1], ch_scan_out[0]};
 
-    // u_ch0's stream crosses the bend through one register stage. Its ready, like map_unit's,
-    // is held low while the maps enable register is clear, since a stopped stage keeps its last
-    // ready.
+    // u_ch0's stream crosses the bend through one register stage. Its ready, like map_unit's, is
+    // held low while the maps enable register is clear, since a stopped stage keeps its last
+    // ready. The stage sees the beat under the same condition, because the gate can pass an edge
+    // in that cycle and the stage takes a beat without looking at its own ready.
     skid_buffer #(
         .WIDTH (43)
     ) u_ch0_skid (
         .clk       (maps_clk),
         .rst_n     (rst_n),
         .flush     (!assigned_maps[0]),
-        .in_valid  (ch_dft_valid[0]),
+        .in_valid  (ch_dft_valid[0] && maps_open),
         .in_ready  (skid_ready),
         .in_data   ({ch_dft_hdr[0], ch_dft_start[0], ch_dft_band[0], ch_dft_lag[0], ch_dft_bin[0], ch_dft_i[0], ch_dft_q[0]}),
         .out_valid (dft_valid[0]),
