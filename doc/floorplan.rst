@@ -146,6 +146,28 @@ total                                       27,473  504,734  6,488
 
 The two lag banks hold 49% of the channel's cells and 51% of its area.
 
+The activity gating of the maps and estimator regions changed the top after
+these figures. We synthesised the top with its own flow (``make top-synth``
+against the partition's clock-tree views) before and after that change, at
+commits 453f34a and 59a2ed3, and counted each unit in ``synth_stat.txt``:
+
+=====================  =====================  =====================
+unit                   cells, flops before    cells, flops after
+=====================  =====================  =====================
+``u_gates``            579, 118               587, 119
+``u_map``              5,632, 1,295           5,587, 1,295
+``u_est``              4,332, 1,095           4,312, 1,095
+``u_readout``          3,771, 834             3,781, 834
+``u_aid``              1,368, 645             1,371, 643
+top                    27,528, 6,488          27,513, 6,487
+=====================  =====================  =====================
+
+Before the change the maps and estimator enables loaded the same term, and
+synthesis merged ``est_en`` into ``maps_en``. After it the two enable registers
+(``maps_open`` and ``est_open``) are separate flops in the netlist, and the two
+gates' enable pins are on separate nets (``maps_gate_en`` and ``est_gate_en``).
+The other units move by a few cells between the two syntheses.
+
 Lag accumulators
 ~~~~~~~~~~~~~~~~
 
@@ -551,14 +573,24 @@ register's clock-to-output, a short wire and the gate's setup, or about 6.5 ns o
 slack (DR-12). The path stays short because the register is at the hub, and the
 trunk report gives each enable's slack.
 
+The maps and estimator gates also take their enable register's input (see
+:doc:`spec`, "Clock gating"), through one logic cell in front of the gate. Their
+enable pins are therefore reached by the wake terms' own paths as well: from
+every partition's ``dft_valid`` output, from the busy flags of ``map_unit``,
+``map_readout``, ``edge_est``, ``delay_loop`` and ``aid_in``, and from
+``ASSIGN``. These paths are longer than the enable register's, the longest being
+``u_ch0``'s ``dft_valid`` from the far arm to the hub. The trunk script places the logic cell between the gate
+and its register, and the trunk report follows the enable through it. The
+new paths have not been through layout yet.
+
 Built tree
 ~~~~~~~~~~
 
 The hub sits in the bend column 1.41 mm north of the ``core_clk`` pin
 (1797.4, 1406.4 um on neman_corr-9). The trunk is a line of sg13g2_buf_16 about
 230 um apart, and the six gates sit in one row at the hub with their enable
-registers in the row above (``maps`` and ``est`` share one register, which
-synthesis merged). Each channel gate drives a line of buffers to its
+registers in the row above (``maps`` and ``est`` shared one register, which
+synthesis merged, until the activity gating gave each its own). Each channel gate drives a line of buffers to its
 partition's ``clk`` pin, and the shorter lines are padded at the hub. The
 ungated, maps and estimator roots are padded so that their latest leaves land
 with the partitions'. After the tree, and again in the repair round from the

@@ -53,6 +53,10 @@ sees ``reg_ack``. The block performs the access in the core domain and raises
 ``reg_ack``, with ``reg_rdata`` valid for a read. The host then drops
 ``reg_req``, and the block drops ``reg_ack``. A new request may start once
 ``reg_ack`` is low. An access takes about 16 host cycles when ``ctl_`` is idle.
+The clock gates add no wait. A channel access opens that channel's gate in the
+cycle in which ``gate_ctrl`` holds it, the top registers are ungated, and the
+estimator's results are read from their registers as the last estimate left
+them, whether the estimator's gate is open or not.
 Writes to read-only or unused addresses are ignored, and reads of unused
 addresses return 0.
 
@@ -67,6 +71,11 @@ A word moves on each ``host_clk`` edge with ``map_valid`` and ``map_ready``
 both 1. ``map_valid`` and the word stay stable until taken. Each map is
 ``1 + 16 LAGS`` words: a header, the L1 map and the L5 map (see
 :doc:`spec`, "Readout").
+
+After ``host_rst_n`` is released, ``map_valid`` stays low until the block's side
+of the stream FIFO has finished its clear. That side runs only while the maps
+gate is open, so the clear can wait for the next estimated map, and the first
+word after the reset is always that map's header.
 
 Aiding
 ~~~~~~

@@ -383,7 +383,11 @@ Each word is interpolated along the lags by its band's mu:
 ``y[k] = ((256 - mu) w[k] + mu w[k+1]) >> 8`` for k < ``LAGS - 1`` and
 ``y[LAGS-1] = w[LAGS-1]``, so the edge falls on a whole lag in the map the host
 receives. The readout goes through an asynchronous FIFO to ``host_clk``. When
-either side of that FIFO is reset the readout restarts at a header.
+either side of that FIFO is reset the readout restarts at a header. The core
+side of the FIFO runs on the maps gate, so if that gate is shut when
+``host_rst_n`` is released, the FIFO's clear completes the next time the gate
+opens, at the latest when the next estimated map reaches the readout.
+``map_valid`` stays low until then.
 
 Aiding
 ------
@@ -431,23 +435,88 @@ channel's loop correction and estimator state, and makes the first interval of
 its next map a write. Writing a 0 writes ``run`` = 0. The channel then clears
 its datapath and output buffer and drops ``dft_valid``, and ``sts_running``
 falls once it is idle. The channel gate closes when the channel is unassigned,
-``sts_running`` is low and no update is armed. The maps gate stays open while any
-channel is assigned, a readout or estimate is pending, or ``map_unit`` holds a
-beat. The estimator gate stays open while any channel is assigned or
-``edge_est`` or ``delay_loop`` is busy. Outstanding loop work for a released
-channel is cancelled.
+``sts_running`` is low and no update is armed. Outstanding loop work for a
+released channel is cancelled.
+
+Assigning a channel does not keep the maps or estimator gate open. A change of
+``ASSIGN`` wakes both gates for the cycles in which ``map_unit`` takes the new
+assign bits and ``edge_est`` and ``delay_loop`` take the clear, so the clear
+lands even when both gates were shut. ``delay_loop`` then writes zero into the
+channel's two ``LOOP_CORR`` registers, which wakes the estimator gate until the
+writes are done.
 
 Clock gating
 ------------
 
 Six regional gates (``clk_gate``, an sg13g2_slgcp_1) sit at the clock hub: one
-per channel (the partition's ``clk``), one for ``map_unit`` with its SRAMs and
-the core side of ``map_readout``, and one for ``edge_est`` with ``delay_loop``.
-Their enables come from registers in ``gate_ctrl`` placed beside the gates. The
-sample FIFOs and ``sample_bcast``, ``aid_in``, ``reg_port`` and ``gate_ctrl``
-run on the ungated core clock. The gates' test enable is ``scan_en``. With no
-channel assigned, only the trunk, the ungated logic and the FIFO write sides
-toggle.
+per channel (the partition's ``clk``), one for the maps region and one for the
+estimator region. The maps region holds ``map_unit`` with its SRAMs, ``u_ch0``'s
+top stage and skid entry, and the core side of ``map_readout``. The estimator
+region holds ``edge_est`` and ``delay_loop``. The sample FIFOs and
+``sample_bcast``, ``aid_in``, ``reg_port`` and ``gate_ctrl`` run on the ungated
+core clock. The gates' test enable is ``scan_en``.
+
+A channel gate opens while its channel is assigned or running, for every
+``ctl_`` access to it and for an armed update. The maps and estimator gates
+open only while their units have work, whether or not a channel is assigned.
+Each has its own enable register in ``gate_ctrl``, placed beside the gate and
+loaded every cycle from the region's wake terms:
+
+=========  ======================================================================
+region     wake terms (any one opens the gate)
+=========  ======================================================================
+maps       ``dft_valid`` of any partition; ``u_ch0``'s top stage or skid entry
+           holds a beat; ``map_unit`` offers ready, holds a beat in its pipeline,
+           signals a finished map or returns a read; ``edge_est`` hands over an
+           estimated map for the readout or requests a map read; ``map_readout``
+           has a map queued or in progress or words in flight, or the core side
+           of the map FIFO is clearing after a reset; ``ASSIGN`` changed
+estimator  ``map_unit`` signals a finished map; ``edge_est`` holds a map waiting
+           for its estimate, is working or is handing over a result;
+           ``delay_loop`` has an estimate pending, a correction to write or a job
+           running; ``aid_in`` holds an aiding word; ``ASSIGN`` changed (the
+           clear of loop and estimator state)
+=========  ======================================================================
+
+The gate's enable pin takes the register's input as well as its output. A
+region therefore sees its first edge at the end of the cycle in which a wake
+term rises, and when the register falls at an edge at which a wake term rises,
+the gate still passes the next edge. This is what carries a one-cycle pulse from
+one region to the other: a finished map from ``map_unit`` to ``edge_est``, and
+an estimated map from ``edge_est`` to ``map_readout``. Each pulse is a wake term
+of its receiver and is held by its sender until the sender's next edge, which
+its own wake terms guarantee.
+
+A gated register keeps its last value while its gate is shut, so every ready,
+grant or pulse that leaves a gated region is qualified:
+
+- ``dft_ready`` toward every channel, and the beat that ``u_ch0``'s top stage
+  takes, count only while the maps enable register is set. A beat raised while
+  it is clear waits in the channel until the register is set.
+- ``edge_est``'s map reads are granted only while the maps enable register is
+  set.
+- ``delay_loop``'s ``ctl_`` writes and its slot requests to ``sample_bcast`` are
+  taken only while the estimator enable register is set.
+- ``map_unit``'s overrun pulse reaches ``STATUS`` only in the cycle after a maps
+  edge.
+
+No register access reaches into the maps or estimator region. The top registers
+live in ``reg_port``, and the estimator's results (``EST_CH*``,
+``LOOP_STATUS``) are read from their registers as they stand, which is the
+final value of the last estimate whether the gate is open or shut. A register
+access therefore never waits for these two gates. Assertions in ``neman_corr``
+and ``gate_ctrl`` check in simulation that no beat, pulse, grant, clear or
+``ctl_`` access is taken in a cycle whose next edge does not reach its region.
+
+With no channel assigned only the trunk, the ungated logic and the FIFO write
+sides toggle, apart from the few cycles after a reset in which the map FIFO's
+clear completes. In the top testbench's ``workload`` run (four channels
+assigned, readout going on, 123,936 core cycles) the maps gate passes 23.1% of
+the core edges and the estimator gate 8.3%, where both passed 96.1% when they
+opened for every assigned channel. In its ``idle`` run they pass 69 and 59 of
+24,918 edges. The maps edges all fall in the first 69 cycles after reset, and
+the estimator's include the cycles in which ``aid_in`` handles the run's two
+aiding words. These figures were counted on the locked bench at ``+verilator+seed+1``.
 
 Memories
 --------

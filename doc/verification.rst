@@ -124,6 +124,59 @@ The IONO check of DR-9, an unchanged ionospheric delay across an L1 count restar
 with ``CAL_L1`` written again, is covered by the model test only (count origins
 above). No bench run repeats it.
 
+Gating test
+-----------
+
+The locked benches were written before the maps and estimator gates opened only
+for work, and they do not steer traffic to the cycles around an enable's fall
+(PR-6). ``make check-gating`` (``checks/gating_tb.sv``) does. It runs the top's
+RTL under Icarus with the kit's SRAM and clock-gate models, and replaces each
+partition with a stand-in (``checks/gating_channel.sv``) that gives the
+``dft_`` beats the bench asks for, with ``dft8``'s output register and the same
+ready rule, and records every ``ctl_`` write it receives. The bench checks every
+beat that a channel gives against the beat that ``map_unit`` takes, in order and
+exactly once, counts every map on the stream, and holds the RTL assertions of
+``neman_corr`` and ``gate_ctrl``. The eight runs take about 8 s together, and CI
+runs them with the bad run below.
+
+==========================  ====================================================  ==========================
+run                         content                                               result
+==========================  ====================================================  ==========================
+``case=idle``               no channel assigned, register traffic on the top      pass, both gates shut in
+                            registers: neither gate may open                      every cycle of 2,362
+``case=pr1 channel=0..3``   one run a channel (PR-1): one interval in which       pass in all four, 23
+                            every bin beat from the first up to beat 24 is        beats a run raised as
+                            raised exactly at the edge where the maps enable      the enable fell, 386 of
+                            register falls. The maps gate must pass the next      386 beats taken, one map
+                            edge, and the interval must end in one map
+``case=pr2``                ``u_ch0`` alone (PR-2): its beats back to back, so    pass, skid entry full for
+                            the skid entry fills, then its last beat after a      384 cycles, the last beat
+                            gap of 30 cycles, so it waits alone in the top        alone for one cycle, map
+                            stage. Its map must end within 40 cycles of that      ended 14 cycles after it
+                            beat
+``case=pr3_aiding``         between two maps of ``u_ch1`` with both gates shut,   pass, every word written
+                            eight aiding words on successive cycles, each to its  by its due cycle, no
+                            own pending slot (PR-3). Each word must reach its     overflow or reject, two
+                            channel within 8 cycles a word, the estimator gate    maps
+                            must be open while ``aid_in`` holds a word, and
+                            neither overflow nor reject may occur
+``case=pr3_assign``         after a map of ``u_ch1``, with both gates shut,       pass, both channels' two
+                            ``u_ch3`` is assigned and ``u_ch1`` released in one   corrections written once,
+                            ``ASSIGN`` write (PR-3). ``delay_loop`` must write    then a map of ``u_ch3``
+                            zero to both ``LOOP_CORR`` registers of each
+==========================  ====================================================  ==========================
+
+``make check-gating-bad`` runs the same test on a copy of ``gate_ctrl.sv`` whose
+gates take only the enable register, without its input. It must fail, and it
+does in 7 of 8 runs. The four PR-1 runs report a beat raised as the enable fell
+with no edge to follow, and in every run with a map the assertion on the
+finished map fires, because the estimator gate misses the one-cycle pulse from
+``map_unit``. The idle run passes there, as it should. The test first found
+that ``u_ch0``'s top stage took a beat in a cycle where the gate passed an edge
+on its enable's input while ``u_ch0`` still saw ready low, so the same beat
+entered twice; the stage now sees the beat only while the maps enable register
+is set.
+
 Sign-off
 --------
 
@@ -293,7 +346,7 @@ Continuous integration
 
 ``make ci`` runs on every change. It runs the model's tests, then
 ``signoff run --only lock,design,bench,coverage,mutants`` at both levels, then
-the four-state and sample latency checks with their bad-input runs. It takes
+the four-state, sample latency and gating checks with their bad-input runs. It takes
 ``corr_channel`` through placement, where the flow stops on an unmatched
 constraint or an untimed endpoint, runs the floorplan check on the placed
 channel and runs it again on a copy held to the west pin edge, which must fail.

@@ -97,8 +97,7 @@ Known weaknesses, not yet acted on:
   `sample_bcast`, since they load the same values, so one register drives all
   four partitions' sample inputs where the plan has one copy beside each
   partition. Timing and the boundary check pass, with the repair round's
-  buffers on those nets. It also merged `est_en` into `maps_en`, so the
-  estimator's gate shares the maps' enable register.
+  buffers on those nets.
 - The stricter antenna deck finds three gates between 200 and 220 on
   neman_corr-11: two SRAM inputs (203.7, 201.5) and a repair buffer's input
   (200.1), under the 220 that may stand (`runs/antenna_strict.rst`).
