@@ -279,7 +279,9 @@ foreach region {ch0 ch1 ch2 ch3 maps est} {
     lappend gate_names [list $region [get_full_name [lindex $found 0]]]
 }
 
-proc enable_register {pin} {
+# The maps and estimator gates take their register's input as well as its output, so one
+# logic cell may stand between GATE and the register, which then sits on one of its inputs.
+proc enable_register {pin {logic 1}} {
     set registers [all_registers -cells]
     for {set step 0} {$step < 8} {incr step} {
         set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
@@ -291,6 +293,15 @@ proc enable_register {pin} {
             return $cell
         }
         if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+            if {!$logic} {
+                return ""
+            }
+            foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+                set register [enable_register $input 0]
+                if {$register ne "" && [string match u_gates/* [get_full_name $register]]} {
+                    return $register
+                }
+            }
             return ""
         }
         set pin [get_pins -of_objects $cell -filter "direction==input"]

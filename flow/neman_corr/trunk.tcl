@@ -222,14 +222,23 @@ foreach region {ch0 ch1 ch2 ch3 maps est} {
     dict set gates $region [lindex $found 0]
 }
 
-# Each gate's enable path back to its register, through buffers and inverters
+# Each gate's enable path back to its register, through buffers and inverters. The maps and
+# estimator gates take their register's input as well as its output, so one logic cell may
+# stand between GATE and the register, which then sits on one of its inputs.
 proc trunk::enable_cells {gate registers} {
+    set cells [trunk::enable_path [$gate findITerm GATE] $registers 1]
+    if {[llength $cells] == 0} {
+        error "trunk: no enable register found for [$gate getName]"
+    }
+    return $cells
+}
+
+proc trunk::enable_path {iterm registers logic} {
     set cells {}
-    set iterm [$gate findITerm GATE]
     for {set step 0} {$step < 8} {incr step} {
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL"} {
-            break
+            return {}
         }
         set inst [$driver getInst]
         set cell [get_cells [$inst getName]]
@@ -238,7 +247,18 @@ proc trunk::enable_cells {gate registers} {
             return $cells
         }
         if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
-            break
+            if {!$logic} {
+                return {}
+            }
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isInputSignal]} {
+                    set rest [trunk::enable_path $candidate $registers 0]
+                    if {[llength $rest] > 0 && [string match u_gates/* [[lindex $rest end] getName]]} {
+                        return [concat $cells $rest]
+                    }
+                }
+            }
+            return {}
         }
         set iterm ""
         foreach candidate [$inst getITerms] {
@@ -247,11 +267,11 @@ proc trunk::enable_cells {gate registers} {
             }
         }
     }
-    error "trunk: no enable register found for [$gate getName]"
+    return {}
 }
 
 # Gates in one row at the hub, west partitions' gates to the west, each with its enable
-# path in the row above. The maps and estimator gates may share one register.
+# path in the rows above.
 set gate_pitch 12.0
 set row_height [trunk::um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set slot 0
