@@ -6,7 +6,10 @@ They worked concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across the partition boundary and the corners, the
 clock and power plans, and the design's own hazards. Every row below is a fault
 that such a case showed, with the fix that :doc:`spec` and :doc:`floorplan` now
-carry. Rows DR-15 to DR-20 come from a second reading of the corrected plan.
+carry. Rows DR-15 to DR-20 come from a second reading of the corrected plan,
+and rows PR-1 to PR-6 from a reading of the power-recovery change that follows
+the signed-off release (activity gating of the maps and estimator regions, the
+planned partition tree, and the power figures that judge them).
 
 Test names of the form ``+test=NAME`` are runs of the top-level testbench
 ``neman_corr_tb`` (see :doc:`verification`). A name marked "planned" has no test
@@ -201,3 +204,69 @@ behind it yet; those are work for the first full layout pass.
        bands' intervals and the map in every channel (``dft_start``). Both bands
        swap together once both have finished.
      - ``+test=reset_domains``, ``+test=assign`` (both bands restart together after an L1 reset)
+   * - PR-1
+     - serious
+     - At edge n the maps enable register takes 0 because ``map_unit`` went
+       idle, while the qualified ``dft_ready`` is still 1. At the same edge
+       ``u_ch2`` raises ``dft_valid``. The partition registers ``dft_ready``
+       and counts the beat as taken at n+1, but the maps region gets no edge
+       at n+1, so the beat is lost.
+     - Each gate stays open for one cycle after its enable register falls
+       (the gate's enable is the register's input or its output), and the
+       ready toward a partition is qualified by the enable register alone.
+     - Gating test, ``dft_valid`` rising in the cycle the enable falls, for
+       each channel (planned); RTL assertion that no beat is taken without a
+       following region edge (planned)
+   * - PR-2
+     - serious
+     - Only ``u_ch0`` sends. Its last beat of a 2 ms group sits in the top
+       stage or the skid buffer on its route while no ``dft_valid`` is high
+       and ``map_unit`` holds nothing, so the gate closes with the beat
+       inside. The map ends 2 ms late, or never if the sample FIFOs are then
+       held in reset.
+     - The top stage and the skid entry on ``u_ch0``'s route are wake terms
+       of the maps gate, and their ready toward ``u_ch0`` is qualified like
+       ``map_unit``'s.
+     - Gating test with ``u_ch0`` alone and its last beat held in the skid
+       stage, the map ending on time (planned)
+   * - PR-3
+     - serious
+     - Between maps the estimator gate is closed. The receiver sends a
+       code-rate word for ``u_ch1``, then a code-phase step for ``u_ch2`` due
+       4.9 us later. ``aid_in`` holds the first word for ``delay_loop``,
+       nothing wakes the region, the step is applied late, and after eight
+       words the sticky overflow sets. An assignment's clear of loop and
+       estimator state has no wake term either.
+     - ``aid_in`` holding a word for ``delay_loop``, and a pending assignment
+       clear, are wake terms of the estimator gate.
+     - Gating test with aiding words between maps up to the FIFO depth, and
+       an assignment while the gate is closed (planned); ``+test=aiding``
+   * - PR-4
+     - minor
+     - The SRAMs are clocked up to 0.4 ns ahead of the lag-bank flops, which
+       alone breaks a partition skew budget of 0.35 ns. Cutting the lead to
+       fit adds hold delay on about 150 SRAM input pins a partition.
+     - The 0.35 ns applies to flops and clock gates. SRAM clock pins may lead
+       by up to 0.4 ns within the 0.5 ns that the partition allows.
+     - ``make check-clock`` on the new partition, with the SRAM lead listed
+       beside the flop skew (planned)
+   * - PR-5
+     - minor
+     - The released workload reads 145.0 mW from the idle-power check and
+       108.37 mW from sign-off at the typical corner, while the only clock
+       split (29.9 mW) is sign-off's, so a 10% target and its breakdown stood
+       on different bases.
+     - Targets and breakdown use the idle-power check's basis (its tool,
+       corner and the ``workload`` and ``idle`` activity), with a target of
+       at most 130.5 mW. Sign-off's figure is recorded before and after.
+     - ``make power-breakdown`` and ``make check-idle-power`` before and
+       after each change, in one run record (planned)
+   * - PR-6
+     - minor
+     - The locked benches predate the gating and never steer traffic to the
+       cycles around an enable's fall, so a pass does not show that PR-1 to
+       PR-3 were reached.
+     - The released benches and vectors stay as they are. A directed test of
+       the gating stands beside them, with a run for each case above and a
+       run on a bad input.
+     - Gating test in ``make ci`` (planned)

@@ -156,6 +156,36 @@ drc, lvs                   the kit's decks, no waiver                           
                                                                                        rules, the partition's the extra ones too
 =========================  ==========================================================  ==================================================
 
+Power runs
+~~~~~~~~~~
+
+Sign-off takes each level's power from one bench run on the final netlist,
+and the top counts each partition at the partition's own figure. The top's
+figure comes from ``+test=workload``. The partition's comes from the sustained
+part of ``+case=basic``, which ``signoff/corr_channel.toml`` names with a
+window from 2,700 to 44,300 ns: the 4,800 sample cycles of the vectors, with
+both bands at 0.165 samples a cycle and the dumps and DFT beats going on. The
+configuration before it and the drain after it are left out. After the drain
+the run goes on with a directed check of 2^21 L5 samples, one on every cycle,
+which no channel sees at the top and which would count as the partition's
+power if no window were named. With that check in the run and no window,
+sign-off read 29.453 mW for the partition, where the same netlist had given
+16.617 mW on the run without it.
+
+The window gives 18.12 mW on the final netlist of corr_channel-12
+(``signoff run --only power``), of which 9.40 mW is clock and 1.01 mW the two
+SRAMs. In the idle-power check's workload, which runs the whole design on the
+top bench at the front end's rates (0.142 L1 and 0.356 L5 samples a cycle),
+the four partitions take 25.7 to 26.1 mW each, SRAMs included (OpenSTA
+``report_power -instances`` on the partition instances with that check's
+activity and parasitics). The partition's sign-off figure is therefore lower
+than its share of the workload. The two bands of ``+case=basic`` together
+carry 0.33 samples a cycle against the top's 0.50, which explains part of the
+gap; the rest has not been split. No run of the locked channel bench matches
+the top's rates, and the job's power figures are taken on the
+idle-power check's basis (``make check-idle-power``), where the partitions
+run at the top's rates.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 

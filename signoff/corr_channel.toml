@@ -6,6 +6,16 @@ synth = "build/corr_channel/results/ihp-sg13g2/corr_channel/base/1_2_yosys.v"
 odb = "build/corr_channel/results/ihp-sg13g2/corr_channel/base/6_final.odb"
 gds = "build/corr_channel/results/ihp-sg13g2/corr_channel/base/6_final.gds"
 
+# Power: the activity of the sustained part of the bench's basic run, its 4,800
+# sample cycles with both bands at 0.165 samples a cycle, dumps and DFT beats going
+# on. The run goes on with a directed check of 2^21 L5 samples on every cycle,
+# a rate that no channel sees at the top (0.356 a cycle), and the window leaves it
+# out (doc/verification.rst, "Power runs").
+[power]
+workload = "case=basic"
+from_ns = 2700
+to_ns = 44300
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

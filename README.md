@@ -19,9 +19,9 @@ and up the bend column.
 
 ## Status
 
-Both levels are **signed off**, and every own check passes, in one
-`make signoff` from a clean checkout at `ecbaadb` with an empty build folder
-(3 h 59 min, `runs/signoff_runs.rst`):
+Release 1.2 is commit `ecbaadb`. Both levels are **signed off** there, and
+every own check passes, in one `make signoff` from a clean checkout with an
+empty build folder (3 h 59 min, `runs/signoff_runs.rst`):
 
 - `corr_channel-13`: SIGNOFF PASS (28 checks, DRC with the kit's extra rules
   and LVS among them).
@@ -44,6 +44,23 @@ Both levels are **signed off**, and every own check passes, in one
 - The channel bench gained two directed checks after that run (`0696a87`);
   `signoff run --only bench,coverage,mutants,gatesim` passed on it with the
   final netlists of corr_channel-12, and the CI dry run passed at that commit.
+
+A plain `make signoff` at commits after release 1.2 fails the `record`
+check at both levels until `runs/signoff.csv` is renewed with `--record`. The
+channel bench change of `0696a87` altered `+case=basic`, from which sign-off
+took the partition's power, and the top counts each partition at its own
+run's figure. A clean run at `453f34a` read 29.453 mW for the partition
+against the recorded 16.617 mW, and 159.71 against 108.37 mW for the top, and
+passed every other check and every own check. `signoff/corr_channel.toml` now
+names the partition's power run and window, the sustained part of
+`+case=basic` (18.12 mW on corr_channel-12, `doc/verification.rst`, "Power
+runs"), and the record is renewed with the next release.
+
+The figures of release 1.2 are the "before" column of the power recovery now
+in progress: the workload's standard-cell power on the idle-power check's
+basis (145.0 mW), a planned partition clock tree, a top tree with less
+padding and no antenna diode on a clock net, and activity gating of the maps
+and estimator regions.
 
 The top's DRC runs the kit's main rules only, as sign-off does above 10,000
 cells. Figures come from `runs/signoff_runs.rst` and `runs/signoff.csv`; the
