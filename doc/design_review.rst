@@ -214,9 +214,9 @@ behind it yet; those are work for the first full layout pass.
      - Each gate stays open for one cycle after its enable register falls
        (the gate's enable is the register's input or its output), and the
        ready toward a partition is qualified by the enable register alone.
-     - Gating test, ``dft_valid`` rising in the cycle the enable falls, for
-       each channel (planned); RTL assertion that no beat is taken without a
-       following region edge (planned)
+     - ``make check-gating``, ``case=pr1`` for each channel, and its bad run
+       with the hold removed; RTL assertion ``beat_into_maps`` in
+       ``neman_corr``
    * - PR-2
      - serious
      - Only ``u_ch0`` sends. Its last beat of a 2 ms group sits in the top
@@ -227,8 +227,7 @@ behind it yet; those are work for the first full layout pass.
      - The top stage and the skid entry on ``u_ch0``'s route are wake terms
        of the maps gate, and their ready toward ``u_ch0`` is qualified like
        ``map_unit``'s.
-     - Gating test with ``u_ch0`` alone and its last beat held in the skid
-       stage, the map ending on time (planned)
+     - ``make check-gating``, ``case=pr2``
    * - PR-3
      - serious
      - Between maps the estimator gate is closed. The receiver sends a
@@ -239,8 +238,8 @@ behind it yet; those are work for the first full layout pass.
        estimator state has no wake term either.
      - ``aid_in`` holding a word for ``delay_loop``, and a pending assignment
        clear, are wake terms of the estimator gate.
-     - Gating test with aiding words between maps up to the FIFO depth, and
-       an assignment while the gate is closed (planned); ``+test=aiding``
+     - ``make check-gating``, ``case=pr3_aiding`` and ``case=pr3_assign``;
+       RTL assertion ``clear_into_estimator``; ``+test=aiding``
    * - PR-4
      - minor
      - The SRAMs are clocked up to 0.4 ns ahead of the lag-bank flops, which
@@ -269,4 +268,4 @@ behind it yet; those are work for the first full layout pass.
      - The released benches and vectors stay as they are. A directed test of
        the gating stands beside them, with a run for each case above and a
        run on a bad input.
-     - Gating test in ``make ci`` (planned)
+     - ``make check-gating`` and ``make check-gating-bad`` in ``make ci``
