@@ -177,6 +177,14 @@ on its enable's input while ``u_ch0`` still saw ready low, so the same beat
 entered twice; the stage now sees the beat only while the maps enable register
 is set.
 
+With the gating in place (commit 85e26fe), ``signoff run --only
+lock,design,bench,coverage,mutants`` on the top passes: all 12 bench runs,
+98.4% of lines and 96.4% of branches, and 27 of 30 and 18 of 20 mutants
+caught, with the same five survivors as before (listed below). Of the drawn
+mutants only one lies in the gating's own lines, the estimator enable's
+qualification of ``delay_loop``'s slot request, and the ``aiding`` run catches
+it. The lock check had nothing to compare in that worktree.
+
 Sign-off
 --------
 

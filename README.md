@@ -62,6 +62,16 @@ basis (145.0 mW), a planned partition clock tree, a top tree with less
 padding and no antenna diode on a clock net, and activity gating of the maps
 and estimator regions.
 
+The activity gating is in the RTL. The maps and estimator gates now open only
+for work, each on its own enable register, where both used to open whenever a
+channel was assigned. In the top bench's `workload` run they pass 23.1% and
+8.3% of the core edges, against 96.1% before, and with no channel assigned
+they stay shut apart from the cycles after reset and around aiding words
+(`doc/spec.rst`, "Clock gating"). The locked benches, coverage and mutants pass
+on it at both bars, and `make check-gating` tests the gates' corner cases
+(`doc/verification.rst`, "Gating test"). Neither level has been laid out with
+it yet, so the table below still gives release 1.2.
+
 The top's DRC runs the kit's main rules only, as sign-off does above 10,000
 cells. Figures come from `runs/signoff_runs.rst` and `runs/signoff.csv`; the
 own checks' figures from the same run's logs.
