@@ -177,7 +177,7 @@ on its enable's input while ``u_ch0`` still saw ready low, so the same beat
 entered twice; the stage now sees the beat only while the maps enable register
 is set.
 
-With the gating in place (commit 85e26fe), ``signoff run --only
+With the gating in place (commit 520dcd9), ``signoff run --only
 lock,design,bench,coverage,mutants`` on the top passes: all 12 bench runs,
 98.4% of lines and 96.4% of branches, and 27 of 30 and 18 of 20 mutants
 caught, with the same five survivors as before (listed below). Of the drawn
