@@ -806,6 +806,6 @@ module edge_est #(
         end
     end
 
-    assign busy = |slot_full || state != IDLE || loop_valid || rd_valid;
+    assign busy = |slot_full || state != IDLE;
 
 endmodule
