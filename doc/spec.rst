@@ -472,7 +472,7 @@ maps       ``dft_valid`` of any partition; ``u_ch0``'s top stage or skid entry
            has a map queued or in progress or words in flight, or the core side
            of the map FIFO is clearing after a reset; ``ASSIGN`` changed
 estimator  ``map_unit`` signals a finished map; ``edge_est`` holds a map waiting
-           for its estimate, is working or is handing over a result;
+           for its estimate or is working;
            ``delay_loop`` has an estimate pending, a correction to write or a job
            running; ``aid_in`` holds an aiding word; ``ASSIGN`` changed (the
            clear of loop and estimator state)
