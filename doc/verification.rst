@@ -137,7 +137,7 @@ ready rule, and records every ``ctl_`` write it receives. The bench checks every
 beat that a channel gives against the beat that ``map_unit`` takes, in order and
 exactly once, counts every map on the stream, and holds the RTL assertions of
 ``neman_corr`` and ``gate_ctrl``. The eight runs take about 8 s together, and CI
-runs them with the bad run below.
+runs them with the bad runs below.
 
 ==========================  ====================================================  ==========================
 run                         content                                               result
@@ -166,16 +166,36 @@ run                         content                                             
                             zero to both ``LOOP_CORR`` registers of each
 ==========================  ====================================================  ==========================
 
-``make check-gating-bad`` runs the same test on a copy of ``gate_ctrl.sv`` whose
-gates take only the enable register, without its input. It must fail, and it
-does in 7 of 8 runs. The four PR-1 runs report a beat raised as the enable fell
-with no edge to follow, and in every run with a map the assertion on the
-finished map fires, because the estimator gate misses the one-cycle pulse from
-``map_unit``. The idle run passes there, as it should. The test first found
-that ``u_ch0``'s top stage took a beat in a cycle where the gate passed an edge
-on its enable's input while ``u_ch0`` still saw ready low, so the same beat
-entered twice; the stage now sees the beat only while the maps enable register
-is set.
+``make check-gating-bad`` runs the same test on two bad copies, and each must
+fail. The first is ``gate_ctrl.sv`` with gates that take only the enable
+register, without its input. It fails in 7 of 8 runs. The four PR-1 runs report
+a beat raised as the enable fell with no edge to follow, and in every run with a
+map the assertion on the finished map fires, because the estimator gate misses
+the one-cycle pulse from ``map_unit``. The idle run passes there, as it should.
+The second is ``neman_corr.sv`` with ``u_ch0``'s top stage taking a beat
+whatever the maps enable register, and ``case=pr1 channel=0`` and ``case=pr2``
+fail on it with a beat taken twice. That was the design's first form, and this
+test found it: the gate can pass an edge on its enable's input while ``u_ch0``
+still sees ready low, so the same beat entered twice. The locked benches pass
+on that form.
+
+Hand mutants of the gating show what each test reaches. With any one of these
+removed, the locked benches fail in 5 to 11 of their 12 runs and the gating
+test in 7 of 8: the wake terms ``dft_valid``, the finished map, the estimated
+map for the readout, the estimator's map reads and the ``ASSIGN`` change
+toward the estimator, and the read returns in ``map_unit``'s busy flag. Only
+the gating test catches the top stage's qualification (above) and the
+``aid_in`` wake term, the latter by its own check that the estimator gate is
+open while ``aid_in`` holds a word, since ``aid_in`` never waits for the
+estimator region. Neither test catches the removal of three parts: the
+qualification of ``dft_ready`` toward ``u_ch1`` to ``u_ch3``, the top stage's
+wake term and the map FIFO's clear as a wake term. ``map_unit`` offers ready
+only at an edge that its enable register's input already passed, so the first
+changes nothing that the ports see. The top stage's beat met an offer phase in
+every pattern we tried, since the hold passes one edge after the beat enters.
+Without the third, the clear after a reset completes when the next map
+arrives, which delays that map's first word by a few cycles. They stay because
+the plan asks for them and they cost a few gates.
 
 With the gating in place (commit 520dcd9), ``signoff run --only
 lock,design,bench,coverage,mutants`` on the top passes: all 12 bench runs,
