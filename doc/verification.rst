@@ -180,7 +180,7 @@ still sees ready low, so the same beat entered twice. The locked benches pass
 on that form.
 
 Hand mutants of the gating show what each test reaches. With any one of these
-removed, the locked benches fail in 5 to 11 of their 12 runs and the gating
+removed, the locked benches fail in 4 to 9 of their 12 runs and the gating
 test in 7 of 8: the wake terms ``dft_valid``, the finished map, the estimated
 map for the readout, the estimator's map reads and the ``ASSIGN`` change
 toward the estimator, and the read returns in ``map_unit``'s busy flag. Only
