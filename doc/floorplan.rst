@@ -149,17 +149,17 @@ The two lag banks hold 49% of the channel's cells and 51% of its area.
 The activity gating of the maps and estimator regions changed the top after
 these figures. We synthesised the top with its own flow (``make top-synth``
 against the partition's clock-tree views) before and after that change, at
-commits 453f34a and 59a2ed3, and counted each unit in ``synth_stat.txt``:
+commits 453f34a and 8f25f83, and counted each unit in ``synth_stat.txt``:
 
 =====================  =====================  =====================
 unit                   cells, flops before    cells, flops after
 =====================  =====================  =====================
 ``u_gates``            579, 118               587, 119
 ``u_map``              5,632, 1,295           5,587, 1,295
-``u_est``              4,332, 1,095           4,312, 1,095
+``u_est``              4,332, 1,095           4,319, 1,095
 ``u_readout``          3,771, 834             3,781, 834
 ``u_aid``              1,368, 645             1,371, 643
-top                    27,528, 6,488          27,513, 6,487
+top                    27,528, 6,488          27,520, 6,487
 =====================  =====================  =====================
 
 Before the change the maps and estimator enables loaded the same term, and
