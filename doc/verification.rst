@@ -197,7 +197,7 @@ Without the third, the clear after a reset completes when the next map
 arrives, which delays that map's first word by a few cycles. They stay because
 the plan asks for them and they cost a few gates.
 
-With the gating in place (commit 520dcd9), ``signoff run --only
+With the gating in place (commit 352ef50), ``signoff run --only
 lock,design,bench,coverage,mutants`` on the top passes: all 12 bench runs,
 98.4% of lines and 96.4% of branches, and 27 of 30 and 18 of 20 mutants
 caught, with the same five survivors as before (listed below). Of the drawn
