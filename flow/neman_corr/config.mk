@@ -60,8 +60,11 @@ export PRE_CTS_TCL = $(TOP_FLOW)/trunk.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 
 # Routing: signals up to TopMetal1, grid on TopMetal1 and TopMetal2
+# Clock nets route from Metal3 up, and every antenna repair, the repair round's
+# too, leaves them alone (flow/common/clock_antenna.tcl).
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/clock_antenna.tcl
 
 # Repair on the routed database, with the clock leaves balanced again first
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/eco_clock.tcl

@@ -17,6 +17,9 @@
 # partitions' latest leaf came out 0.085 ns after the estimate from their views.
 source [file join [file dirname [info script]] balance.tcl]
 
+# The round's antenna repair leaves clock nets alone, as the stages' do
+source $::env(FLOW_COMMON)/clock_antenna.tcl
+
 set balance::wire_share 1
 set balance::prefix clk_eco_pad
 set split [balance::split]

@@ -27,9 +27,11 @@ TOP_FLOORPLAN_IN := $(TOP_SETTINGS) \
 	flow/neman_corr/macros.tcl flow/neman_corr/pdn.tcl flow/neman_corr/grid.tcl
 TOP_PLACE_IN := $(TOP_SETTINGS) flow/common/scan.tcl flow/common/resize.tcl flow/neman_corr/stitch.tcl flow/neman_corr/place.tcl
 TOP_CTS_IN := $(TOP_SETTINGS) $(TOP_VIEWS) flow/neman_corr/trunk.tcl flow/neman_corr/balance.tcl flow/neman_corr/clock.tcl
-TOP_GRT_IN := $(TOP_SETTINGS) flow/common/route.tcl flow/common/macros.tcl flow/neman_corr/antenna.tcl
-TOP_ROUTE_IN := $(TOP_SETTINGS)
-TOP_ECO_IN := $(TOP_SETTINGS) flow/common/eco.tcl flow/common/eco.mk flow/common/parasitics.tcl flow/neman_corr/balance.tcl flow/neman_corr/eco_clock.tcl
+TOP_GRT_IN := $(TOP_SETTINGS) flow/common/route.tcl flow/common/macros.tcl flow/common/clock_antenna.tcl \
+	flow/neman_corr/antenna.tcl
+TOP_ROUTE_IN := $(TOP_SETTINGS) flow/common/clock_antenna.tcl
+TOP_ECO_IN := $(TOP_SETTINGS) flow/common/eco.tcl flow/common/eco.mk flow/common/parasitics.tcl flow/neman_corr/balance.tcl flow/neman_corr/eco_clock.tcl \
+	flow/common/clock_antenna.tcl
 TOP_FINAL_IN := $(TOP_SETTINGS)
 
 $(eval $(call orfs_stage,neman_corr,synth,,$(TOP_SYNTH_IN),do-yosys-canonicalize do-yosys do-1_synth))
