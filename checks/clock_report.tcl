@@ -1,10 +1,15 @@
-# core_clk insertion, skew, regional gate spread and trunk report at the slow corner
+# core_clk insertion, skew and regional gate spread; the partition's own tree
 
 # limits (ns)
 set limit(insertion) 5.1
 set limit(block_skew) 0.8
 set limit(partition_skew) 0.5
 set limit(gate_spread) 0.150
+# The partition's planned tree keeps its flops and clock gates within 0.35 ns,
+# while its SRAMs' clock pins may lead them by up to 0.4 ns within the 0.5 ns of
+# partition skew, which helps their read paths and input hold at once.
+set limit(register_skew) 0.35
+set limit(sram_lead) 0.4
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home /opt/orfs/flow
@@ -58,14 +63,26 @@ proc show {value} {
     return "-"
 }
 
-# database and libraries
+# corner, database and libraries
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+    set corner $::env(CLOCK_CORNER)
+}
+if {$corner eq "slow"} {
+    set stdcell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    set sram_corner slow_1p08V_125C
+} elseif {$corner eq "fast"} {
+    set stdcell_lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    set sram_corner fast_1p32V_m55C
+} else {
+    give_up inputs "CLOCK_CORNER '$corner' is neither slow nor fast"
+}
 set odb [env_path CLOCK_ODB ""]
 if {$odb eq "" || ![file readable $odb]} {
     give_up inputs "database '$odb' cannot be read (CLOCK_ODB)"
 }
-set stdcell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 if {![file readable $stdcell_lib]} {
-    give_up inputs "no slow Liberty at $stdcell_lib"
+    give_up inputs "no $corner Liberty at $stdcell_lib"
 }
 read_liberty $stdcell_lib
 if {[catch {read_db $odb} message]} {
@@ -77,7 +94,7 @@ if {$design ni {neman_corr corr_channel}} {
     give_up inputs "$odb holds $design, neither neman_corr nor corr_channel"
 }
 
-# Macro views: the kit's SRAMs, and the partition's own slow view from its build.
+# Macro views: the kit's SRAMs, and the partition's own view from its build.
 set macro_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -87,12 +104,12 @@ foreach inst [$block getInsts] {
 }
 foreach master $macro_masters {
     if {$master eq "corr_channel"} {
-        set lib [env_path CLOCK_CHANNEL_LIB $root/build/corr_channel/views/corr_channel_slow.lib]
+        set lib [env_path CLOCK_CHANNEL_LIB $root/build/corr_channel/views/corr_channel_$corner.lib]
     } else {
-        set lib $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+        set lib $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$sram_corner.lib
     }
     if {![file readable $lib]} {
-        give_up inputs "no slow Liberty for $master at $lib"
+        give_up inputs "no $corner Liberty for $master at $lib"
     }
     read_liberty $lib
 }
@@ -122,7 +139,7 @@ if {$spef ne ""} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
-puts "clock_report: $design from [file tail $odb], slow corner, $parasitics"
+puts "clock_report: $design from [file tail $odb], $corner corner, $parasitics"
 
 # sinks: register clock pins, and macro clock pins
 set sinks [all_registers -clock_pins -clock $clock_name]
@@ -175,9 +192,12 @@ set register_min [tcl::mathfunc::min {*}$register_arrivals]
 set register_max [tcl::mathfunc::max {*}$register_arrivals]
 puts "registers: [llength $register_arrivals], arrival [fmt $register_min] to [fmt $register_max] ns"
 
-# Partition level: its own tree, handed to the top through a figures file. Arrivals count
-# from the first cell on the clk port's net, which leaves out the driving cell that the
-# constraints put on the port, since the top drives the pin with its own buffer.
+# Partition level: its own tree, handed to the top and to the trunk report through a
+# figures file. The partition's constraints drive clk through sg13g2_buf_4 with no load,
+# and arrivals count from the first cell on the clk port's net, where the top's arrival
+# at the pin stands in for that driver. Flops and SRAMs are the leaves that the top
+# counts. The flops and the clock gates are held to the planned tree's skew, and each
+# SRAM to its lead on the earliest flop.
 if {$design eq "corr_channel"} {
     set port_arrival ""
     set port [$block findBTerm $clock_name]
@@ -193,24 +213,66 @@ if {$design eq "corr_channel"} {
     if {$port_arrival eq ""} {
         give_up inputs "no timed load on the $clock_name port"
     }
-    set low [expr {$register_min - $port_arrival}]
-    set high [expr {$register_max - $port_arrival}]
     puts "first cell after the $clock_name port at [fmt $port_arrival] ns"
+
+    # clock gates' clock pins
+    set gate_arrivals {}
+    foreach cell [get_cells -hierarchical *] {
+        if {![get_property $cell is_clock_gate]} {
+            continue
+        }
+        set pin [get_pins -of_objects $cell -filter "is_clock==1"]
+        if {[llength $pin] != 1} {
+            give_up inputs "clock gate [get_full_name $cell] has [llength $pin] clock pins"
+        }
+        set value [arrival $pin]
+        if {$value eq ""} {
+            verdict 0 gates "[get_full_name $pin] has no $clock_name arrival"
+            continue
+        }
+        lappend gate_arrivals [expr {$value - $port_arrival}]
+    }
+    if {[llength $gate_arrivals] == 0} {
+        give_up inputs "no clock gates in $design"
+    }
+
+    set flops [lmap value $register_arrivals {expr {$value - $port_arrival}}]
+    set flop_min [tcl::mathfunc::min {*}$flops]
+    set flop_max [tcl::mathfunc::max {*}$flops]
+    set gate_min [tcl::mathfunc::min {*}$gate_arrivals]
+    set gate_max [tcl::mathfunc::max {*}$gate_arrivals]
+    puts "flops: [llength $flops], [fmt $flop_min] to [fmt $flop_max] ns after clk"
+    puts "clock gates: [llength $gate_arrivals], [fmt $gate_min] to [fmt $gate_max] ns after clk"
+    set first [expr {min($flop_min, $gate_min)}]
+    set last [expr {max($flop_max, $gate_max)}]
+    verdict [expr {$last - $first <= $limit(register_skew)}] register_skew \
+        "[fmt [expr {$last - $first}]] ns over flops and clock gates, [fmt $first] to [fmt $last] ns after clk, limit $limit(register_skew)"
+
+    set low $flop_min
+    set high $flop_max
     foreach entry $macro_pins {
         lassign $entry name value
         set value [expr {$value - $port_arrival}]
-        puts "macro $name [fmt $value] ns"
+        set lead [expr {$flop_min - $value}]
+        puts "sram $name [fmt $value] ns after clk, [format %+.3f $lead] ns ahead of the earliest flop"
+        verdict [expr {$lead <= $limit(sram_lead)}] sram_lead \
+            "$name [format %+.3f $lead] ns ahead of the earliest flop, limit $limit(sram_lead)"
         set low [expr {min($low, $value)}]
         set high [expr {max($high, $value)}]
     }
+    if {[llength $macro_pins] != 2} {
+        verdict 0 srams "[llength $macro_pins] SRAM clock pins in $design, 2 expected"
+    }
     verdict [expr {$high - $low <= $limit(partition_skew)}] partition_skew \
-        "[fmt [expr {$high - $low}]] ns from [fmt $low] to [fmt $high] ns after clk, limit $limit(partition_skew)"
+        "[fmt [expr {$high - $low}]] ns over flops and SRAMs, [fmt $low] to [fmt $high] ns after clk, limit $limit(partition_skew)"
     set out [env_path CLOCK_FIGURES_OUT ""]
     if {$out ne ""} {
         set file [open $out w]
-        puts $file "odb $odb"
-        puts $file "insertion_min $low"
-        puts $file "insertion_max $high"
+        puts $file [list odb $odb]
+        puts $file [list parasitics $parasitics]
+        puts $file [list corner $corner]
+        puts $file [list insertion_min $low]
+        puts $file [list insertion_max $high]
         close $file
     }
     finish
@@ -234,6 +296,9 @@ foreach key {insertion_min insertion_max} {
 }
 set inner_min [dict get $channel insertion_min]
 set inner_max [dict get $channel insertion_max]
+if {![dict exists $channel corner] || [dict get $channel corner] ne $corner} {
+    give_up inputs "$figures is not from the $corner corner"
+}
 puts "partition tree: [fmt $inner_min] to [fmt $inner_max] ns after clk ([file tail [dict get $channel odb]])"
 
 set low $register_min

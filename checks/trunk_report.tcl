@@ -6,13 +6,11 @@ array set limit {
     block_skew 0.8
     partition_skew 0.5
     gate_spread 0.150
-    diodes_per_net 1
+    diodes_per_net 0
 }
-# An antenna diode (sg13g2_antennanp, a single input pin with no arc) is the one load
-# besides the tree's own cells that a clock net may carry: the repair round's antenna
-# repair puts one beside a gate pin whose long wire breaks the ratio. It loads the net
-# by its pin capacitance, which the SPEF and Liberty count into the arrivals below. One
-# a net is admitted; more would mean that the repair is making up for the tree's wires.
+# Clock nets carry no antenna diode. Their routing keeps to the antenna ratio, and the
+# flow's antenna repair leaves them alone (flow/common/clock_antenna.tcl). Diodes are
+# counted and named apart from other loads, so that a stray one is seen as such.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home /opt/orfs/flow
@@ -122,7 +120,9 @@ if {$corner eq "slow"} {
 set odb [file normalize [env_value TRUNK_ODB $root/build/neman_corr/results/ihp-sg13g2/neman_corr/base/6_final.odb]]
 set spef [env_value TRUNK_SPEF ""]
 set view [file normalize [env_value TRUNK_CHANNEL_VIEW $root/build/corr_channel/views/corr_channel_$corner.lib]]
-foreach {item path} [list database $odb parasitics $spef "standard cells" $stdcell_lib "partition view" $view] {
+set figures [env_value TRUNK_CHANNEL_FIGURES ""]
+foreach {item path} [list database $odb parasitics $spef "standard cells" $stdcell_lib "partition view" $view \
+        "partition figures" $figures] {
     if {$path eq "" || ![file isfile $path] || ![file readable $path]} {
         give_up inputs "no $item at '$path'"
     }
@@ -164,76 +164,10 @@ foreach master $masters {
     }
 }
 
-# Parasitics must reach every net with a load. Only drivers of unloaded nets, such as
-# the tree builder's dummy loads, may stay unannotated.
-if {[catch {read_spef $spef} message]} {
-    give_up inputs "read_spef $spef: $message"
-}
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated {}
-set counted 0
-foreach text [split $annotation \n] {
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $text -> count kind]} {
-        incr counted
-        continue
-    }
-    set name [string trim $text]
-    if {$name eq ""} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    set term [$block findBTerm $name]
-    if {[llength $pin] == 1} {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-    } elseif {$term ne "NULL"} {
-        set net [$term getNet]
-        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
-    } else {
-        give_up inputs "unannotated driver '$name' is neither a pin nor a port of the design"
-    }
-    if {$loads > 0} {
-        lappend unannotated $name
-    }
-}
-if {$counted != 2} {
-    give_up inputs "report_parasitic_annotation gave no driver counts"
-}
-if {[llength $unannotated] > 0} {
-    give_up inputs "[llength $unannotated] driven nets without parasitics from [file tail $spef], such as [lrange $unannotated 0 2]"
-}
-
-# The partition's own tree, from the view's clock tree paths. The view holds it without
-# derate, so the constraints' late derate (1.05) is applied here to match the top's late
-# arrivals, as balancing does.
-set file [open $view]
-set text [read $file]
-close $file
-foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-        give_up inputs "no ${kind}_clock_tree_path rise value in [file tail $view]"
-    }
-    set tree($kind) [expr {1.05 * $value}]
-}
-
-# constraints, as sign-off reads them
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
-set sdc [file normalize [env_value TRUNK_SDC $root/constraints/neman_corr.sdc]]
-if {[catch {read_sdc $sdc} message]} {
-    give_up inputs "read_sdc $sdc: $message"
-}
-if {[llength [get_clocks -quiet core_clk]] != 1} {
-    give_up inputs "$sdc defines no clock core_clk in $mode"
-}
-set_propagated_clock [all_clocks]
-
 # Clock network from the core_clk port. A load is a leaf where it is a register or macro
 # clock pin; buffers, inverters and clock gates pass the clock on, and a regional gate
-# names the region of everything below it.
+# names the region of everything below it. It is traced ahead of the parasitics, so
+# that a stray load is named even where the extraction does not hold it.
 set regional {}
 foreach region {ch0 ch1 ch2 ch3 maps est} {
     dict set regional u_gates/u_gate_$region/u_cell $region
@@ -294,7 +228,87 @@ dict for {name pins} $diodes {
     set most [expr {max($most, [llength $pins])}]
 }
 verdict [expr {[llength $others] == 0 && $most <= $limit(diodes_per_net)}] network \
-    "[dict size $leaf_region] leaves below the core_clk port, [llength $others] other loads[expr {[llength $others] ? ", such as [lrange $others 0 2]" : ""}]; [llength $diode_pins] antenna diodes on [dict size $diodes] clock nets[expr {[llength $diode_pins] ? " ([join $diode_pins {, }])" : ""}], at most $most a net, limit $limit(diodes_per_net)"
+    "[dict size $leaf_region] leaves below the core_clk port, [llength $others] other loads[expr {[llength $others] ? ", such as [lrange $others 0 2]" : ""}]; [llength $diode_pins] antenna diodes on [dict size $diodes] clock nets[expr {[llength $diode_pins] ? " ([join $diode_pins {, }])" : ""}], limit $limit(diodes_per_net) a net"
+
+# Parasitics must reach every net with a load. Only drivers of unloaded nets, such as
+# the tree builder's dummy loads, may stay unannotated.
+if {[catch {read_spef $spef} message]} {
+    give_up inputs "read_spef $spef: $message"
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set counted 0
+foreach text [split $annotation \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $text -> count kind]} {
+        incr counted
+        continue
+    }
+    set name [string trim $text]
+    if {$name eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    set term [$block findBTerm $name]
+    if {[llength $pin] == 1} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    } elseif {$term ne "NULL"} {
+        set net [$term getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
+    } else {
+        give_up inputs "unannotated driver '$name' is neither a pin nor a port of the design"
+    }
+    if {$loads > 0} {
+        lappend unannotated $name
+    }
+}
+if {$counted != 2} {
+    give_up inputs "report_parasitic_annotation gave no driver counts"
+}
+if {[llength $unannotated] > 0} {
+    give_up inputs "[llength $unannotated] driven nets without parasitics from [file tail $spef], such as [lrange $unannotated 0 2]"
+}
+
+# The partition's own tree at this corner, as make check-clock measures it
+# (checks/clock_report.tcl): its routed netlist and extraction, with clk driven through
+# sg13g2_buf_4 as the partition's constraints drive it, from the first cell on its clk
+# net to its flops and SRAMs, with the late derate.
+set file [open $figures]
+set channel [dict create]
+while {[gets $file line] >= 0} {
+    if {[catch {dict set channel {*}$line}]} {
+        give_up inputs "unread line in [file tail $figures]: $line"
+    }
+}
+close $file
+foreach key {corner insertion_min insertion_max odb} {
+    if {![dict exists $channel $key]} {
+        give_up inputs "[file tail $figures] has no $key"
+    }
+}
+if {[dict get $channel corner] ne $corner} {
+    give_up inputs "[file tail $figures] is from the [dict get $channel corner] corner"
+}
+foreach kind {min max} {
+    set tree($kind) [dict get $channel insertion_$kind]
+    if {![string is double -strict $tree($kind)]} {
+        give_up inputs "[file tail $figures] gives no number for insertion_$kind"
+    }
+}
+
+# constraints, as sign-off reads them
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+set sdc [file normalize [env_value TRUNK_SDC $root/constraints/neman_corr.sdc]]
+if {[catch {read_sdc $sdc} message]} {
+    give_up inputs "read_sdc $sdc: $message"
+}
+if {[llength [get_clocks -quiet core_clk]] != 1} {
+    give_up inputs "$sdc defines no clock core_clk in $mode"
+}
+set_propagated_clock [all_clocks]
 
 # Every core_clk sink the timer knows must be one of the traced leaves, with an arrival.
 set sinks [all_registers -clock_pins -clock core_clk]
@@ -388,7 +402,7 @@ if {[llength $gate_arrivals] == 6} {
 }
 
 # Leaves by region. A partition's clock pin stands for its own leaves, which arrive
-# after it by the view's tree.
+# after it by its own tree.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "corr_channel"} {
@@ -425,11 +439,11 @@ verdict [expr {[llength $unclocked] == 0}] arrivals \
 
 say ""
 say "Leaves by region: earliest and latest late arrival of the rising edge (ns). Every leaf"
-say "must arrive by $limit(insertion) ns. A partition's leaves are its clk pin plus the view's tree,"
-say "[fmt $tree(min)] to [fmt $tree(max)] ns with the late derate."
+say "must arrive by $limit(insertion) ns. A partition's leaves are its clk pin plus its own tree,"
+say "[fmt $tree(min)] to [fmt $tree(max)] ns with the late derate, from [file tail [dict get $channel odb]] with clk"
+say "driven through sg13g2_buf_4 as the partition's constraints drive it."
 if {[llength $pin_slews] > 0} {
-    say "The view times that tree from an ideal edge at clk, while the pins here see a rising"
-    say "transition of [fmt [tcl::mathfunc::min {*}$pin_slews]] to [fmt [tcl::mathfunc::max {*}$pin_slews]] ns."
+    say "The partitions' clk pins here see a rising transition of [fmt [tcl::mathfunc::min {*}$pin_slews]] to [fmt [tcl::mathfunc::max {*}$pin_slews]] ns."
 }
 say ""
 set rows [list [list region leaves "earliest leaf" arrival "latest leaf" arrival skew limit status]]
@@ -449,7 +463,7 @@ foreach region [concat $partitions {maps est free ch0 ch1 ch2 ch3}] {
     set count [llength $sorted]
     set skew_limit "-"
     if {$region in $partitions} {
-        set count "(view)"
+        set count "(tree)"
         set skew_limit $limit(partition_skew)
     }
     if {$block_first eq "" || [lindex $first 1] < [lindex $block_first 1]} {
