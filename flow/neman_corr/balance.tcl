@@ -1,8 +1,9 @@
 # neman_corr after the clock tree: early leaves and partitions padded into one window
 
-# The tree builder balances gated branches coarsely and ignores the partitions' inner
-# latency, so its leaves spread over about 1 ns. Every leaf net that lands early is padded
-# with delay cells after its driver, and so is a partition's line if its flops are early.
+# The tree builder builds the tree behind each clock gate on its own and ignores the
+# partitions' inner latency, so its leaves spread over about 1 ns. Early leaves are
+# padded with delay cells after a driver, as high in the tree as the window allows, so
+# that one chain serves a whole early branch (a gate's subtree, or a partition's line).
 # Nothing can be made later than the latest leaf, which sets the window.
 namespace eval balance {
     variable block [ord::get_db_block]
@@ -106,6 +107,9 @@ proc balance::split {} {
 proc balance::run {passes estimate} {
     variable block
     variable window
+    variable range
+    variable children
+    variable sinks
     set partition_master corr_channel
 
     # the partitions' own trees, from their slow views, with the constraints' late derate
@@ -129,61 +133,58 @@ proc balance::run {passes estimate} {
             estimate_parasitics -placement
         }
 
-        # Leaf nets: each sink's net, with its sinks and their earliest and latest arrival.
-        # Where a net also feeds a gate or a buffer, only its sinks move to the padded net.
-        set nets [dict create]
-        set sinks [all_registers -clock_pins -clock core_clk]
-        foreach cell [get_cells -quiet -filter "is_memory==1"] {
-            lappend sinks {*}[get_pins -of_objects $cell -filter "is_register_clock==1"]
-        }
-        foreach pin $sinks {
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [$iterm getNet]
-            set master [[[$iterm getInst] getMaster] getName]
-            if {!$balance::memories && [[$iterm getInst] isBlock] && $master ne $partition_master} {
-                continue
+        # The clock tree from the core_clk port: each net's leaf pins with their earliest
+        # and latest arrival, and the nets that buffers, inverters and gates drive from it
+        set kinds [dict create]
+        set leaves [dict create]
+        set children [dict create]
+        set sinks [dict create]
+        set root [[$block findBTerm core_clk] getNet]
+        set queue [list $root]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            dict set children $net {}
+            dict set sinks $net {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                if {[get_property $pin is_register_clock]} {
+                    if {[$inst isBlock] && $master ne $partition_master && !$balance::memories} continue
+                    set arrival [get_property $pin arrival_max_rise]
+                    if {$master eq $partition_master} {
+                        dict set leaves $iterm [list [expr {$arrival + $inner_min}] [expr {$arrival + $inner_max}]]
+                    } else {
+                        dict set leaves $iterm [list $arrival $arrival]
+                    }
+                    dict lappend sinks $net $iterm
+                    continue
+                }
+                if {![dict exists $kinds $master]} {
+                    set cell [get_cells [$inst getName]]
+                    dict set kinds $master [expr {[get_property $cell is_clock_gate] ? "gate"
+                        : [get_property $cell is_buffer] || [get_property $cell is_inverter] ? "buffer" : "other"}]
+                }
+                set kind [dict get $kinds $master]
+                if {$kind eq "other" || ($kind eq "gate" && ![get_property $pin is_clock])} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        dict lappend children $net [$output getNet]
+                        lappend queue [$output getNet]
+                    }
+                }
             }
-            set arrival [get_property $pin arrival_max_rise]
-            if {$master eq $partition_master} {
-                set first [expr {$arrival + $inner_min}]
-                set last [expr {$arrival + $inner_max}]
-            } else {
-                set first $arrival
-                set last $arrival
-            }
-            set loads [list $iterm]
-            if {[dict exists $nets $net]} {
-                lassign [dict get $nets $net] low high others
-                set first [expr {min($first, $low)}]
-                set last [expr {max($last, $high)}]
-                lappend loads {*}$others
-            }
-            dict set nets $net [list $first $last $loads]
         }
-        set latest 0.0
-        set earliest 1e9
-        dict for {net range} $nets {
-            set latest [expr {max($latest, [lindex $range 1])}]
-            set earliest [expr {min($earliest, [lindex $range 0])}]
-        }
+        set range [dict create]
+        balance::span $root $leaves
+        lassign [dict get $range $root] earliest latest
         set floor [expr {$latest - $window}]
         utl::info FLW 996 [format "pass %d: leaves %.3f to %.3f ns, floor %.3f ns" $pass $earliest $latest $floor]
 
-        set padded 0
-        set cells 0
-        dict for {net range} $nets {
-            lassign $range first last loads
-            if {$first >= $floor} {
-                continue
-            }
-            set need [expr {min($floor + 0.10 - $first, $latest - $last)}]
-            if {$need < 0.10} {
-                continue
-            }
-            incr cells [balance::pad $net $loads $need]
-            incr padded
-        }
-        utl::info FLW 997 "pass $pass: $padded leaf nets padded with $cells cells"
+        set before $balance::count
+        set padded [balance::descend $root $floor $latest $leaves]
+        utl::info FLW 997 "pass $pass: $padded clock nets padded with [expr {$balance::count - $before}] cells"
         if {$padded == 0} {
             break
         }
@@ -192,4 +193,69 @@ proc balance::run {passes estimate} {
         unset_propagated_clock [get_clocks core_clk]
         detailed_placement
     }
+}
+
+# Earliest and latest leaf below each net
+proc balance::span {net leaves} {
+    variable range
+    variable children
+    variable sinks
+    set low 1e9
+    set high -1e9
+    foreach iterm [dict get $sinks $net] {
+        lassign [dict get $leaves $iterm] first last
+        set low [expr {min($low, $first)}]
+        set high [expr {max($high, $last)}]
+    }
+    foreach child [dict get $children $net] {
+        lassign [balance::span $child $leaves] first last
+        set low [expr {min($low, $first)}]
+        set high [expr {max($high, $last)}]
+    }
+    dict set range $net [list $low $high]
+    return [list $low $high]
+}
+
+# A net whose leaves all lie early is padded whole, once for all of them, where that
+# keeps its latest leaf within the window. Otherwise its own sinks are padded as a
+# group where they are early, and its branches are judged in turn.
+proc balance::descend {net floor latest leaves} {
+    variable range
+    variable children
+    variable sinks
+    lassign [dict get $range $net] low high
+    if {$low > 1e8} {
+        return 0
+    }
+    set need [expr {$floor + 0.10 - $low}]
+    if {$low < $floor && $need >= 0.10 && $need <= $latest - $high} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lappend loads $iterm
+            }
+        }
+        balance::pad $net $loads $need
+        return 1
+    }
+    set padded 0
+    set own [dict get $sinks $net]
+    if {[llength $own] > 0} {
+        set first 1e9
+        set last -1e9
+        foreach iterm $own {
+            lassign [dict get $leaves $iterm] low_sink high_sink
+            set first [expr {min($first, $low_sink)}]
+            set last [expr {max($last, $high_sink)}]
+        }
+        set need [expr {min($floor + 0.10 - $first, $latest - $last)}]
+        if {$first < $floor && $need >= 0.10} {
+            balance::pad $net $own $need
+            incr padded
+        }
+    }
+    foreach child [dict get $children $net] {
+        incr padded [balance::descend $child $floor $latest $leaves]
+    }
+    return $padded
 }

@@ -164,6 +164,11 @@ proc trunk::clock_nets_below {net} {
     return $nets
 }
 
+# Clock wires as they are routed, from Metal3 up. Against global routing, the
+# platform's clock estimate (2.49 ohm/um) put the leaves 0.100 ns rms off their place
+# relative to the latest leaf, and Metal3 with Metal4 0.043 ns (runs/top_tree.rst).
+set_wire_rc -clock -layers {Metal3 Metal4}
+
 set block $trunk::block
 set spacing 250.0
 set trunk_master sg13g2_buf_16
