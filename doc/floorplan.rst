@@ -582,21 +582,35 @@ block skew (limit 0.8)                      0.688
 enable setup slack at the gates, func       2.483 to 4.302
 ==========================================  ===========
 
-The two checks time the partitions' leaves differently. ``make check-clock``
-drives ``clk`` through the specification's sg13g2_buf_4 and reads the
-partition's netlist flat, while the trunk report adds the tree of the
-partition's Liberty view, timed from an ideal edge, to the arrival at its
-``clk`` pin: it reads an insertion of 4.610 ns and a block skew of 0.616 ns
-for the same layout. The gate figures agree. The trunk report repeats the
-figures at the fast corner and in ``shift``, and all 19 items of each of the
-four passes pass.
+Both checks time a partition's leaves in one way, so that integration is given
+one figure. ``checks/clock_report.tcl`` times the routed partition alone, with
+sign-off's extraction and with ``clk`` driven through sg13g2_buf_4 as the
+partition's own constraints drive it, and measures each flop and SRAM from the
+first cell on the ``clk`` net. ``make check-clock`` and ``make trunk-report``
+both add that range to the arrival at each partition's ``clk`` pin. Until
+commit fd5b90b the trunk report added the tree of the partition's Liberty view
+instead, which is timed from an ideal edge, and read 4.610 ns of insertion and
+0.616 ns of block skew on neman_corr-11. It now reads 4.682 and 0.688 ns, as
+``make check-clock`` does. The trunk report repeats the figures at the fast
+corner and in ``shift``.
 
-The trunk report also traces every load of the ``core_clk`` network. Besides
-the tree's buffers, inverters and gates and the leaves, it admits one antenna
-diode (sg13g2_antennanp) on a clock net, since the repair round's antenna
-repair may put one beside a clock pin whose wire breaks the ratio. On
-neman_corr-11 two clock nets carry one each (``ANTENNA_36`` and
-``ANTENNA_138``); their pin capacitance is in the arrivals above.
+The partition's run also lists its clock gates and its two SRAMs. The planned
+partition tree keeps its flops and clock gates within 0.35 ns of each other,
+and lets each SRAM's clock pin lead the earliest flop by up to 0.4 ns within
+the partition's 0.5 ns (PR-4 in :doc:`design_review`). The stock tree of
+corr_channel-12 spreads its flops and gates over 1.488 ns, because its gates
+sit halfway down the tree (0.831 to 1.778 ns after ``clk``), while its SRAMs
+trail the earliest flop by 0.138 ns.
+
+The trunk report also traces every load of the ``core_clk`` network, and a
+clock net may carry no antenna diode. On neman_corr-11 the repair round's
+antenna repair had left two (``ANTENNA_36`` and ``ANTENNA_138``), so the report
+fails there. Both were needless once routed, since ``check_antennas`` finds no
+violation on either net without them, and ``ANTENNA_36`` hung 450 um from the
+only load its net kept after padding. The top's antenna repair now leaves clock
+nets alone (``flow/common/clock_antenna.tcl``). Clock nets route from Metal3
+up and take jumpers in global routing like any other net, and a diode that a
+repair puts on one is taken off again with the net's wire.
 
 The trunk is slower than planned (0.87 against 0.6 ns), and the partitions'
 trees are longer (2.3 against 1.3 ns), so the insertion of 4.68 ns leaves

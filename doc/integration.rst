@@ -395,11 +395,12 @@ the plan's corrected size of about 210,000.
 
 In that ``make signoff`` the trunk report failed on its network rule, because
 the repair round's antenna repair had put two antenna diodes (``ANTENNA_36``
-and ``ANTENNA_138``) on ``core_clk`` nets. The rule now admits one antenna
-diode (sg13g2_antennanp) on each clock net. ``make trunk-report`` with that
-rule was run again on the neman_corr-11 database and passes at both corners in
-both modes, and the next ``make signoff`` (commit ecbaadb, corr_channel-13 and
-neman_corr-12, the same layout) passed every level and every own check.
+and ``ANTENNA_138``) on ``core_clk`` nets. At commit ecbaadb the rule admitted
+one antenna diode on each clock net, and the next ``make signoff`` (commit
+ecbaadb, corr_channel-13 and neman_corr-12, the same layout) passed every level
+and every own check. Since commit fd5b90b the rule admits none again, and the
+top's antenna repair leaves clock nets alone (commit 566d1bf), so the trunk
+report fails on neman_corr-11 until the top is routed anew.
 
 Some checks have not been run on these databases or ran only in part:
 

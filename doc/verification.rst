@@ -278,15 +278,17 @@ floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pa
                           ``scan_out`` on one clock, every scan flop on a     fails on a channel netlist with one chain
                           chain, a random pattern out unchanged after its     broken
                           length, no unknown after the flush
-``clock``                 ``core_clk`` insertion to every flop and SRAM       pass: insertion 4.682 ns, block skew 0.688 ns,
-                          (5.1 ns), skew block-wide (0.8 ns) and in the       partition skew 0.374 ns, gate spread 1 ps,
-                          partition (0.5 ns), the six gates' spread           every enable's slack 2.48 to 4.30 ns; the
-                          (150 ps), and the trunk report                      trunk report passes 19 of 19 items in each
-                                                                              corner and mode; the bad run with one gate
-                                                                              moved 1 mm fails on its spread, and the trunk
-                                                                              report fails with its spread limit at 0, with
-                                                                              no antenna diode admitted, on a cut SPEF and
-                                                                              without a database
+``clock``                 ``core_clk`` insertion to every flop and SRAM       neman_corr-11 with corr_channel-12, at
+                          (5.1 ns), skew block-wide (0.8 ns) and in the       fd5b90b: insertion 4.682 ns, block skew
+                          partition (0.5 ns), the planned partition tree's    0.688 ns, partition skew 0.374 ns, gate spread
+                          0.35 ns over flops and clock gates with each        1 ps, enable slack 2.48 to 4.30 ns; the stock
+                          SRAM's lead (0.4 ns), the six gates' spread         partition tree fails its 0.35 ns (1.488 ns)
+                          (150 ps), and the trunk report, which takes the     and the trunk report fails on the two clock
+                          partition's tree from the same run and admits no    diodes; the bad runs fail on a gate moved
+                          antenna diode on a clock net                        1 mm, on an SRAM clocked from ``clk``, and in
+                                                                              the trunk report on a spread limit of 0, an
+                                                                              added clock diode, a cut SPEF and a missing
+                                                                              database
 ``scan-paths``            on the routed databases of both levels: each chain  pass at both levels (4 and 23 chains, 5,000
                           head reaches its scan data input and each tail its  and 6,488 scan flops); fails on a top with an
                           port through buffer-like cells only, each scan      AND gate on a chain head and on one with a

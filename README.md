@@ -119,12 +119,15 @@ Known weaknesses, not yet acted on:
 - The stricter antenna deck finds three gates between 200 and 220 on
   neman_corr-11: two SRAM inputs (203.7, 201.5) and a repair buffer's input
   (200.1), under the 220 that may stand (`runs/antenna_strict.rst`).
-- Two antenna diodes sit on core_clk nets; the trunk report admits one a net.
-  Keeping the repair's diodes off clock nets was not tried.
-- The trunk report (`make trunk-report`) reads the partitions' trees from their
-  views with an ideal clock edge, while `make check-clock` drives `clk` through
-  the specification's sg13g2_buf_4, so the two read block skew 0.616 and
-  0.688 ns on the same layout.
+- Two antenna diodes sit on core_clk nets of neman_corr-11. Since `566d1bf`
+  the top's antenna repair leaves clock nets alone, and since `fd5b90b` the
+  trunk report admits no diode on a clock net again, so it fails on that
+  layout until the top is routed anew.
+- Since `fd5b90b` the trunk report and `make check-clock` time the
+  partitions' trees in one way (block skew 0.688 ns on neman_corr-11 in both),
+  and `make check-clock` holds the partition to the planned tree's 0.35 ns
+  over flops and clock gates, which the stock tree of corr_channel-12 misses
+  (1.488 ns).
 - The repair round's own figures do not match sign-off's. On neman_corr-11 its
   second round read +0.102 ns of setup and +0.018 ns of hold after routing,
   against sign-off's +0.145 and +0.062 ns, so there it was pessimistic. On
