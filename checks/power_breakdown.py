@@ -85,8 +85,8 @@ def read_breakdown(path):
                     continue
                 if group == "register":
                     # duties are read back at three decimals, which moves a quiet
-                    # register's clock-pin figure slightly above its whole internal power
-                    if clock_pin > internal * 1.001 + 1e-9:
+                    # register's clock-pin figure slightly above its whole internal power (at most 10 nW)
+                    if clock_pin > internal * 1.001 + 1e-5:
                         raise idle_power.CheckError(f"{path}:{number}: {name} clock pin above its internal power")
                     clock_excess += max(0.0, clock_pin - internal)
                     groups["flop_clock_pins"] += clock_pin

@@ -264,12 +264,19 @@ dict for {name value} $clock_cell {
 }
 # Every duty is read before the first is set, since each change makes the next
 # read propagate the whole design's activity again.
+# Clock nets keep their own activity, set again because a leaf gate's output
+# would otherwise follow its held enable.
 set held {}
+set kept {}
 foreach cell $leaf_cells {
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
     if {[dict exists $clock_cell [get_full_name $cell]]} {
+        foreach output $outputs {
+            lappend kept $output {*}[lrange [get_property $output activity] 0 1]
+        }
         continue
     }
-    foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+    foreach output $outputs {
         lappend held $output [lindex [get_property $output activity] 1]
     }
 }
@@ -282,6 +289,10 @@ foreach port [get_ports -filter "direction==input"] {
 }
 foreach {pin duty} $held {
     set_power_activity -pins $pin -density 0 -duty $duty
+}
+# the activity property reads per second, while set_power_activity takes per ns
+foreach {pin density duty} $kept {
+    set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
 }
 foreach {port duty} $held_ports {
     set_power_activity -input_ports $port -density 0 -duty $duty
