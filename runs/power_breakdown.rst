@@ -1,0 +1,121 @@
+Power breakdown of the released layout
+======================================
+
+The idle-power check gives the released layout 144.970 mW of standard-cell
+power in the ``workload`` run and 14.100 mW idle. We split both figures on
+exactly that basis, so that each change of the power-recovery job can be
+measured by itself. ``make power-breakdown`` loads the design through
+``checks/idle_power.tcl`` (flat netlist of the top and four partitions, final
+parasitics, typical corner, OpenSTA), sources the check's own
+``workload_activity.tcl`` and ``idle_activity.tcl`` from its work folder, and
+takes the power of every leaf cell (``checks/power_breakdown.tcl``).
+``checks/power_breakdown.py`` sums the cells into groups and regions and fails
+when the groups miss the design total by more than 0.1%, when a cell falls in no
+group or region, or when the cell report is cut short
+(``make power-breakdown-bad`` feeds it a cut report and must fail).
+
+The figures below come from the released layout (corr_channel-12 and
+neman_corr-11, repeated byte for byte by corr_channel-13 and neman_corr-12 at
+ecbaadb), with the activity of the check's run on it.
+
+Method
+------
+
+Clock cells are found by following each clock from its port through buffers,
+inverters and clock gates. Every cell passed records the last regional gate
+above it, which gives its region. The trunk is the chain of planned buffers
+(``clk_trunk_buf_*``) that leads to the six gates, with the two planned buffers
+that start the ungated branch. Padding is every cell that the top's balancing
+scripts insert (``clk_pad_*``, ``clk_eco_pad_*`` and the delay cells of the
+trunk script). The last buffer of each padding chain drives the padded leaves,
+so it also carries the switching power of their net, and it is listed apart.
+
+The registers' clock-pin share comes from a second power pass in the same
+session. Every net off the clock network is held at its duty with no
+transitions, and every clock net is set again to its own activity. A
+register's internal power is then what its clock pin takes, at the same slew
+and state probabilities, because none of its other pins switch. The rest of
+the register's power (data, output and leakage) is listed as registers. The
+duties are read back from OpenSTA at three decimals, which puts some quiet
+registers' clock-pin figure slightly above their whole internal power. The sum
+of those excesses is printed with each run and stays far below 0.01 mW.
+
+Top logic takes the region of the nearest register or SRAM that it feeds.
+Logic that feeds a partition's port belongs to the ungated top, and what feeds
+neither (output buffers) takes its driver's region. Everything inside a
+partition, its regional gate and the top's line to its ``clk`` pin make up the
+partition's region.
+
+Note that the check's 144.970 mW is read from ``report_power -format json`` at
+its default three digits (total 1.50e-01 W less macros 5.03e-03 W). The same
+session gives 145.240 mW unrounded, so the check's workload figure sits
+0.19% low. The script checks that the check's figure is exactly the rounded
+design total, and holds the sum of the groups to the unrounded one.
+Percentages below are of the unrounded workload total.
+
+Results
+-------
+
+The groups sum to 145.267 mW against the design's 145.240 mW in the workload
+run (+0.019%) and to 14.075 mW against 14.075 mW idle. The clock-network groups
+give 81.502 mW against OpenSTA's own clock group of 81.501 mW, and the
+sequential groups match its 49.616 mW. In the held pass the clock cells move
+by 0.17 mW (workload), mostly in the gates, whose enables are held. The
+"after" column is left for the runs that follow each change.
+
+==========================================  =============  =====  =========  =====  ==========
+group                                       workload (mW)  %      idle (mW)  %      after (mW)
+==========================================  =============  =====  =========  =====  ==========
+Clock trunk (planned buffers)                       0.229    0.2      0.229    0.2            
+Regional gates (6)                                  0.028    0.0      0.011    0.0            
+Leaf clock gates, top                               0.286    0.2      0.147    0.1            
+Leaf clock gates, partitions                        0.727    0.5      0.000    0.0            
+Regional tree, top lines to the partitions          0.461    0.3      0.000    0.0            
+Regional tree, maps                                 9.024    6.2      0.001    0.0            
+Regional tree, estimator and loop                   2.652    1.8      0.001    0.0            
+Tree, ungated core_clk branch                       5.815    4.0      5.776    4.0            
+Trees of l1_clk, l5_clk and host_clk                0.634    0.4      0.548    0.4            
+Regional tree, inside the partitions               49.251   33.9      0.009    0.0            
+Padding, delay stages                               3.075    2.1      0.670    0.5            
+Padding, chain end buffers                          9.320    6.4      2.778    1.9            
+Flop clock pins                                    35.849   24.7      2.815    1.9            
+Registers (rest of sequential)                     13.767    9.5      0.409    0.3            
+Combinational                                      14.150    9.7      0.682    0.5            
+SRAM macros (aside)                                 5.028    3.5      2.798    1.9            
+Standard cells                                    145.240  100.0     14.075    9.7            
+==========================================  =============  =====  =========  =====  ==========
+
+==============================================  =============  =====  =========  =====  ==========
+region                                          workload (mW)  %      idle (mW)  %      after (mW)
+==============================================  =============  =====  =========  =====  ==========
+Partition u_ch0                                        25.428   17.5      0.086    0.1            
+Partition u_ch1                                        25.538   17.6      0.086    0.1            
+Partition u_ch2                                        25.655   17.7      0.086    0.1            
+Partition u_ch3                                        25.779   17.7      0.086    0.1            
+Maps (map_unit, skid stage, readout core side)         23.508   16.2      0.076    0.1            
+Estimator and loop                                      5.545    3.8      0.017    0.0            
+Ungated top (trunk included)                           13.815    9.5     13.639    9.4            
+==============================================  =============  =====  =========  =====  ==========
+
+Inside each partition, with its own two SRAMs, the workload takes 25.71
+(``u_ch0``), 25.91, 26.05 and 26.13 mW (``u_ch3``), which confirms the quick
+reading of 25.7 to 26.1 mW. The SRAMs add 0.488 mW of that. The four partitions
+together take 102.40 mW of standard-cell power inside them, or 70.5% of the
+workload. The partitions' own clock tree is the largest single item at 49.25 mW
+(33.9%), ahead of the flops' clock pins (35.85 mW). The top's padding costs
+12.40 mW, and the maps region's tree and padding stay open for the whole
+workload.
+
+What it leaves out
+------------------
+
+SRAM power is listed but not counted in the standard-cell total, as in the
+idle-power check. The clock-pin share rests on OpenSTA's model, which treats
+pin states as independent. Switching power of a net is counted at its driver,
+so the flops' clock-pin capacitance is in the tree and padding groups, not in
+the flop clock pins. The region of top logic between two regions follows the
+rule above and is not a measured figure. Sign-off's own power figure was not
+run here.
+
+Reproduce with ``make check-idle-power`` (for the activity) and then
+``make power-breakdown``. The log is ``build/checks/power_breakdown/breakdown.log``.
