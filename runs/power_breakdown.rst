@@ -100,8 +100,8 @@ Ungated top (trunk included)                           13.815    9.5     13.639 
 Inside each partition, with its own two SRAMs, the workload takes 25.71
 (``u_ch0``), 25.91, 26.05 and 26.13 mW (``u_ch3``), which confirms the quick
 reading of 25.7 to 26.1 mW. The SRAMs add 0.488 mW of that. The four partitions
-together take 102.40 mW of standard-cell power inside them, or 70.5% of the
-workload. The partitions' own clock tree is the largest single item at 49.25 mW
+take 101.86 mW of standard-cell power inside them (70.1% of the workload), and
+102.40 mW (70.5%) as regions, with their gates and the top's lines to them. The partitions' own clock tree is the largest single item at 49.25 mW
 (33.9%), ahead of the flops' clock pins (35.85 mW). The top's padding costs
 12.40 mW, and the maps region's tree and padding stay open for the whole
 workload.
