@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-four-state check-sample-latency check-scan-shift check-clock \
 	check-scan-paths check-utilisation check-channel-widths check-partition-placement \
-	check-partition-boundary check-idle-power check-flat-timing trunk-report
+	check-partition-boundary check-idle-power check-flat-timing trunk-report power-breakdown
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff signoff-channel signoff-top own-checks
@@ -46,6 +46,9 @@ own-checks:
 own-run-%:
 	@if $(MAKE) --no-print-directory $* > $(OWN_STATUS)/$*.log 2>&1; then \
 		touch $(OWN_STATUS)/$*.pass; else touch $(OWN_STATUS)/$*.fail; fi
+
+# The breakdown reads the idle-power check's activity
+own-run-power-breakdown: own-run-check-idle-power
 
 # The partition is routed first; its sign-off then runs beside the top's flow,
 # which reads only its views. The partition's sign-off is called directly, so

@@ -51,6 +51,6 @@ switch $::env(POWER_STEP) {
         source $::env(POWER_ACTIVITY)
         report_parasitic_annotation -report_unannotated > $::env(POWER_PARASITICS)
         report_activity_annotation
-        report_power -format json
+        report_power -format json -digits 6
     }
 }

@@ -164,14 +164,14 @@ def main():
             design, groups, regions, partition_sram, cells, drift = read_breakdown(report)
             total, macro, pad = design[3], design[19], design[23]
             cells_total = total - macro - pad
-            rounded = float(f"{total / 1e3:.2e}") * 1e3 - float(f"{macro / 1e3:.2e}") * 1e3 - float(f"{pad / 1e3:.2e}") * 1e3
-            if abs(rounded - check_figure) > 1e-6:
+            # the check's json has six significant digits
+            if abs(cells_total - check_figure) > 0.002:
                 raise idle_power.CheckError(f"{name}: the check's figure {check_figure:.3f} mW is not "
-                                            f"the rounded design total {rounded:.3f} mW")
+                                            f"the design total {cells_total:.3f} mW")
             summed = sum(value for key, value in groups.items() if key != "sram")
             error = 100.0 * (summed - cells_total) / cells_total
             print(f"{name}: {sum(cells.values())} cells, groups sum to {summed:.3f} mW, design {cells_total:.3f} mW "
-                  f"({error:+.3f}%), idle-power check figure {check_figure:.3f} mW (report_power json, 3 digits)")
+                  f"({error:+.3f}%), idle-power check figure {check_figure:.3f} mW")
             if abs(error) > args.tolerance_pct:
                 raise idle_power.CheckError(f"{name}: groups sum to {summed:.3f} mW against {cells_total:.3f} mW, "
                                             f"{error:+.3f}%, at most {args.tolerance_pct}% allowed")

@@ -1,8 +1,8 @@
 Power breakdown of the released layout
 ======================================
 
-The idle-power check gives the released layout 144.970 mW of standard-cell
-power in the ``workload`` run and 14.100 mW idle. We split both figures on
+The idle-power check gives the released layout 145.240 mW of standard-cell
+power in the ``workload`` run and 14.075 mW idle. We split both figures on
 exactly that basis, so that each change of the power-recovery job can be
 measured by itself. ``make power-breakdown`` loads the design through
 ``checks/idle_power.tcl`` (flat netlist of the top and four partitions, final
@@ -46,12 +46,14 @@ neither (output buffers) takes its driver's region. Everything inside a
 partition, its regional gate and the top's line to its ``clk`` pin make up the
 partition's region.
 
-Note that the check's 144.970 mW is read from ``report_power -format json`` at
-its default three digits (total 1.50e-01 W less macros 5.03e-03 W). The same
-session gives 145.240 mW unrounded, so the check's workload figure sits
-0.19% low. The script checks that the check's figure is exactly the rounded
-design total, and holds the sum of the groups to the unrounded one.
-Percentages below are of the unrounded workload total.
+The idle-power check read its figure from ``report_power -format json`` at
+the default three significant digits, which gave 144.970 mW for the workload
+(total 1.50e-01 W less macros 5.03e-03 W) and 14.100 mW idle. It now reads six
+digits (``checks/idle_power.tcl``), and on the released layout it gives
+145.240 mW and 14.075 mW (9.7%), the figures below. The job's target of
+130.5 mW stays as stated, which is 10.1% below the unrounded figure. The
+script checks that the check's figure equals the design total of its own
+session within 0.002 mW.
 
 Results
 -------
