@@ -53,6 +53,9 @@ export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/place.tcl
 
 # Clock tree
+# A spine of placed buffers from the clk pin, built before the tree builder, which
+# then builds only the leaf clusters below its taps (doc/floorplan.rst)
+export PRE_CTS_TCL = $(CHANNEL_FLOW)/spine.tcl
 export POST_CTS_TCL = $(CHANNEL_FLOW)/clock.tcl
 
 # Routing: signals up to Metal5, grid on Metal5 and TopMetal1

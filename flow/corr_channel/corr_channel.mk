@@ -25,7 +25,7 @@ CHANNEL_FLOORPLAN_IN := $(CHANNEL_SETTINGS) \
 	flow/corr_channel/floorplan.tcl flow/corr_channel/macros.tcl flow/corr_channel/pdn.tcl
 CHANNEL_PLACE_IN := $(CHANNEL_SETTINGS) flow/common/scan.tcl flow/corr_channel/ports.tcl flow/corr_channel/stitch.tcl \
 	flow/common/resize.tcl flow/corr_channel/place.tcl
-CHANNEL_CTS_IN := $(CHANNEL_SETTINGS) flow/corr_channel/clock.tcl
+CHANNEL_CTS_IN := $(CHANNEL_SETTINGS) flow/corr_channel/spine.tcl flow/corr_channel/clock.tcl
 CHANNEL_GRT_IN := $(CHANNEL_SETTINGS) flow/common/route.tcl
 CHANNEL_ROUTE_IN := $(CHANNEL_SETTINGS)
 CHANNEL_ECO_IN := $(CHANNEL_SETTINGS) flow/common/eco.tcl flow/common/eco.mk flow/common/parasitics.tcl
