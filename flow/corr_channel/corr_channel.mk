@@ -28,7 +28,8 @@ CHANNEL_PLACE_IN := $(CHANNEL_SETTINGS) flow/common/scan.tcl flow/corr_channel/p
 CHANNEL_CTS_IN := $(CHANNEL_SETTINGS) flow/corr_channel/spine.tcl flow/corr_channel/clock.tcl
 CHANNEL_GRT_IN := $(CHANNEL_SETTINGS) flow/common/route.tcl
 CHANNEL_ROUTE_IN := $(CHANNEL_SETTINGS)
-CHANNEL_ECO_IN := $(CHANNEL_SETTINGS) flow/common/eco.tcl flow/common/eco.mk flow/common/parasitics.tcl
+CHANNEL_ECO_IN := $(CHANNEL_SETTINGS) flow/common/eco.tcl flow/common/eco.mk flow/common/parasitics.tcl \
+	flow/corr_channel/leaves.tcl flow/corr_channel/eco_clock.tcl
 CHANNEL_FINAL_IN := $(CHANNEL_SETTINGS)
 
 $(eval $(call orfs_stage,corr_channel,synth,,$(CHANNEL_SYNTH_IN),do-yosys-canonicalize do-yosys do-1_synth))
@@ -37,7 +38,8 @@ $(eval $(call orfs_stage,corr_channel,place,floorplan,$(CHANNEL_PLACE_IN),do-pla
 $(eval $(call orfs_stage,corr_channel,cts,place,$(CHANNEL_CTS_IN),do-cts))
 $(eval $(call orfs_stage,corr_channel,grt,cts,$(CHANNEL_GRT_IN),do-5_1_grt))
 $(eval $(call orfs_stage,corr_channel,route,grt,$(CHANNEL_ROUTE_IN),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call orfs_stage,corr_channel,eco,route,$(CHANNEL_ECO_IN),run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_VARS)))
+$(eval $(call orfs_stage,corr_channel,eco,route,$(CHANNEL_ECO_IN),run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_VARS) \
+	ECO_PRE_REPAIR_TCL=$(CHANNEL_ROOT)/flow/corr_channel/eco_clock.tcl))
 $(eval $(call orfs_stage,corr_channel,final,eco,$(CHANNEL_FINAL_IN),do-finish do-gds))
 
 .PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-eco channel-final channel-check channel-check-bad channel-figures channel-views channel-image channel-clean
