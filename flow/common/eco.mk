@@ -16,8 +16,12 @@ ECO_VARS_BASE = SPEF_CAP_SCALE="$(SPEF_CAP_SCALE)" ECO_SETUP_MARGIN=$(ECO_SETUP_
 # reset release, as the top's does. With the top's 0.6 pF on rst_n and scan_en,
 # design repair in the round put single-strength fanout buffers on their trees,
 # which it read from wire load models: +0.20 ns on the release before the round,
-# -0.67 ns after it once routed (corr_channel-9).
-ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SKIP_REPAIR_DESIGN=1 ECO_RECOVERY_SLACK=0.5
+# -0.67 ns after it once routed (corr_channel-9). Single-strength drivers are
+# buffered from 90% of the slew and load limits, as at the top: on
+# corr_channel-tree a nand3_1 before 770 um of wire passed the round and read
+# 2.572 ns at sign-off against 2.507.
+ECO_VARS = $(ECO_VARS_BASE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SKIP_REPAIR_DESIGN=1 ECO_RECOVERY_SLACK=0.5 \
+	ECO_LIMIT_SCALE=0.9
 
 # The top's round leaves out the resizer's design repair, sizes up the reset
 # release, buffers weak drivers from 90% of their limits, map SRAM outputs from
