@@ -511,10 +511,14 @@ round and sign-off is seen in each run.
 Clocks
 ------
 
-The partition uses the flow's tree builder. At the top, ``flow/neman_corr/trunk.tcl``
-builds the trunk and the hub before the tree, and ``flow/neman_corr/balance.tcl``
-pads early leaves after it. The figures measured on the routed top follow the
-plan below.
+Both levels place the upper part of their clock tree themselves and leave only
+the leaf clusters to the flow's tree builder. In the partition,
+``flow/corr_channel/spine.tcl`` builds a spine from the ``clk`` pin before the
+tree and ``flow/corr_channel/clock.tcl`` pads early branches after it (see
+"Partition spine" below). At the top, ``flow/neman_corr/trunk.tcl`` builds the
+trunk and the hub before the tree, and ``flow/neman_corr/balance.tcl`` pads
+early leaves after it. The figures measured on the routed top follow the plan
+below.
 
 ``core_clk`` enters at the middle of the south edge (x = 1.46 mm). A trunk of
 placed buffers runs north to the hub at the foot of the bend column, about
@@ -609,6 +613,61 @@ the skew limits. For a 512x32 read of 6.7 ns this leaves
 8.695 - 0.261 - 6.7 + 0.4 = 2.1 ns for the wire and the capture flop's setup,
 and it cuts the 0.85 to 0.91 ns of address and data hold at the slow corner
 (0.34 ns at the fast corner) to about 0.5 ns. Delay cells cover the rest.
+
+Partition spine
+~~~~~~~~~~~~~~~
+
+The partition's ``clk`` pin sits in the middle of its east edge, and its
+5,000 flops and two SRAMs spread over the whole 1.5 x 1.05 mm outline. The
+stock tree took them 1.95 to 2.32 ns after the pin at the slow corner, mostly
+in chains of balancing buffers, against the 1.3 ns of the insertion budget.
+The planned tree replaces its upper part with placed sg13g2_buf_16 cells:
+
+* a root buffer beside the pin,
+* two half buffers on the spine line, which runs along the long axis halfway
+  between the core's south edge and the SRAMs' halo, each in the middle of its
+  half,
+* eight tap positions along the line, 192 um apart and four to a half, where
+  the half buffer drives a north and a south tap a quarter of the logic's
+  height off the line,
+* under each tap, buffers for at most 64 of its ungated flops, and the tap's
+  leaf clock gates and SRAM pins directly.
+
+The lag banks' gates each drive 1,152 flops, far more than any other, so they
+hang on the root's net, and each gets its own branch: a buffer beside the
+gate, three buffers over thirds of the bank and six taps of 64 flops under
+each. The tree builder then builds only the nets below the taps and below the
+other leaf clock gates (``clock_tree_synthesis -clk_nets``). The script finds
+the pin, the rows, the SRAMs and the sinks by query, and takes every position
+from the outline. No buffer of the spine drives more than the library's 8
+loads.
+
+Branches that land early are then padded with delay cells where they leave the
+tree, as high up as each allows, so that a few cells move many flops. The tree
+step times the branches on a global route, because the spine's long wires run
+on Metal4 and Metal5 and the placement estimate reads them at Metal2's
+resistance, about 0.5 ns late. The ECO round pads once more from the
+extraction (``flow/corr_channel/eco_clock.tcl``).
+
+=======================================  =========  =================
+partition clock at the slow corner (ns)  plan       corr_channel-tree
+=======================================  =========  =================
+first cell to each flop (insertion)      1.3        1.473 to 1.787
+spread over the flops                    0.35       0.314
+SRAM lead over the earliest flop         up to 0.4  0.020, 0.036
+spread with the SRAMs (limit 0.5)                   0.350
+=======================================  =========  =================
+
+The figures are from ``make check-clock`` on sign-off's slow-corner extraction
+(``runs/partition_tree.rst``).
+
+A gated flop is six stages from the pin (root, half, tap, gate, and the tree
+builder's root and leaf), and with fanouts of up to 8 and the wires of this
+outline each stage takes 0.15 to 0.3 ns at the slow corner, so the insertion
+stays above the budget. A gate's flops
+spread over up to 0.6 x 0.5 mm (``u_l1_dump``) or 1.15 x 0.47 mm (the lag
+banks), so each gated tree still carries its clock across much of the
+partition after the gate.
 
 Scan
 ----
