@@ -247,8 +247,9 @@ behind it yet; those are work for the first full layout pass.
        fit adds hold delay on about 150 SRAM input pins a partition.
      - The 0.35 ns applies to flops and clock gates. SRAM clock pins may lead
        by up to 0.4 ns within the 0.5 ns that the partition allows.
-     - ``make check-clock`` on the new partition, with the SRAM lead listed
-       beside the flop skew (planned)
+     - ``make check-clock``, whose partition part lists each SRAM's lead
+       beside the spread over flops and over clock gates (corr_channel-14:
+       SRAM lead 0.020 and 0.036 ns)
    * - PR-5
      - minor
      - The released workload reads 145.0 mW from the idle-power check and
@@ -258,8 +259,8 @@ behind it yet; those are work for the first full layout pass.
      - Targets and breakdown use the idle-power check's basis (its tool,
        corner and the ``workload`` and ``idle`` activity), with a target of
        at most 130.5 mW. Sign-off's figure is recorded before and after.
-     - ``make power-breakdown`` and ``make check-idle-power`` before and
-       after each change, in one run record (planned)
+     - ``make check-idle-power`` and ``make power-breakdown`` on release 1.2
+       and on neman_corr-14, in ``runs/power_breakdown.rst``
    * - PR-6
      - minor
      - The locked benches predate the gating and never steer traffic to the

@@ -115,6 +115,37 @@ check fails as it does for every run after release 1.2, since the recorded
 power is on the old basis (README, "Status").
 
 
+Slew fix (corr_channel-14)
+--------------------------
+
+``make channel-views`` then reran the ECO round, fill and views on the same
+routed database with the new ``flow/common/eco.mk``. Sign-off of the result
+(``signoff run signoff/corr_channel.toml -j 4``, in the integration build)
+passed 28 checks and failed only ``record``::
+
+    PASS  electrical   19 of 19 items passed
+    FAIL  record       13 of 14 items passed, 0 s
+    figures: ... power_mw=17.321 period_ns=8.695 setup_slack_ns=0.087272 hold_slack_ns=0.075291 ...
+    SIGNOFF FAIL corr_channel (not signed off): 28 passed; failed: record
+
+=======================================  =================
+figure                                   corr_channel-14
+=======================================  =================
+setup slack, slow (ns)                   +0.087
+hold slack, fast (ns)                    +0.075
+placed cells                             42,921
+utilisation (%)                          52.46
+power, sign-off window (mW)              17.321
+clock network power (mW)                 8.565
+sign-off clock latency, skew (ns)        1.568, 0.307
+IR drop (%)                              0.073
+=======================================  =================
+
+The record check fails only on the power, which ``runs/signoff.csv`` still
+holds on the old basis. This is the partition under the top of
+neman_corr-14.
+
+
 What went unchecked or was missed
 ---------------------------------
 
@@ -131,9 +162,9 @@ What went unchecked or was missed
 * ``make check-clock`` stops at the top, whose database is not built in this
   run's folder; only its partition part was read, and ``check-clock-bad`` was
   not run. The top has not been timed with the new views.
-* The electrical fix in the ECO round is committed but not yet run, so the
-  views and figures above are those of the database that failed the slew
-  check.
+* The table above is corr_channel-tree's. The electrical fix was run in
+  corr_channel-14 (above), whose clock figures were not read again apart from
+  sign-off's own.
 * ``flow/corr_channel/clock.tcl`` keeps its own copy of the padding procedures
   that ``flow/corr_channel/leaves.tcl`` holds for the ECO round, since sharing
   them would rerun the partition from the tree step.

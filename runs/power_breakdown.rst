@@ -68,35 +68,35 @@ by 0.17 mW (workload), mostly in the gates, whose enables are held. The
 ==========================================  =============  =====  =========  =====  ==========
 group                                       workload (mW)  %      idle (mW)  %      after (mW)
 ==========================================  =============  =====  =========  =====  ==========
-Clock trunk (planned buffers)                       0.229    0.2      0.229    0.2            
-Regional gates (6)                                  0.028    0.0      0.011    0.0            
-Leaf clock gates, top                               0.286    0.2      0.147    0.1            
-Leaf clock gates, partitions                        0.727    0.5      0.000    0.0            
-Regional tree, top lines to the partitions          0.461    0.3      0.000    0.0            
-Regional tree, maps                                 9.024    6.2      0.001    0.0            
-Regional tree, estimator and loop                   2.652    1.8      0.001    0.0            
-Tree, ungated core_clk branch                       5.815    4.0      5.776    4.0            
-Trees of l1_clk, l5_clk and host_clk                0.634    0.4      0.548    0.4            
-Regional tree, inside the partitions               49.251   33.9      0.009    0.0            
-Padding, delay stages                               3.075    2.1      0.670    0.5            
-Padding, chain end buffers                          9.320    6.4      2.778    1.9            
-Flop clock pins                                    35.849   24.7      2.815    1.9            
-Registers (rest of sequential)                     13.767    9.5      0.409    0.3            
-Combinational                                      14.150    9.7      0.682    0.5            
-SRAM macros (aside)                                 5.028    3.5      2.798    1.9            
-Standard cells                                    145.240  100.0     14.075    9.7            
+Clock trunk (planned buffers)                       0.229    0.2      0.229    0.2       0.228
+Regional gates (6)                                  0.028    0.0      0.011    0.0       0.024
+Leaf clock gates, top                               0.286    0.2      0.147    0.1       0.176
+Leaf clock gates, partitions                        0.727    0.5      0.000    0.0       0.724
+Regional tree, top lines to the partitions          0.461    0.3      0.000    0.0       0.454
+Regional tree, maps                                 9.024    6.2      0.001    0.0       2.504
+Regional tree, estimator and loop                   2.652    1.8      0.001    0.0       0.249
+Tree, ungated core_clk branch                       5.815    4.0      5.776    4.0       6.061
+Trees of l1_clk, l5_clk and host_clk                0.634    0.4      0.548    0.4       0.634
+Regional tree, inside the partitions               49.251   33.9      0.009    0.0      48.971
+Padding, delay stages                               3.075    2.1      0.670    0.5       0.227
+Padding, chain end buffers                          9.320    6.4      2.778    1.9       0.123
+Flop clock pins                                    35.849   24.7      2.815    1.9      30.208
+Registers (rest of sequential)                     13.767    9.5      0.409    0.3      13.809
+Combinational                                      14.150    9.7      0.682    0.5      14.128
+SRAM macros (aside)                                 5.028    3.5      2.798    1.9       3.910
+Standard cells                                    145.240  100.0     14.075    9.7     118.503
 ==========================================  =============  =====  =========  =====  ==========
 
 ==============================================  =============  =====  =========  =====  ==========
 region                                          workload (mW)  %      idle (mW)  %      after (mW)
 ==============================================  =============  =====  =========  =====  ==========
-Partition u_ch0                                        25.428   17.5      0.086    0.1            
-Partition u_ch1                                        25.538   17.6      0.086    0.1            
-Partition u_ch2                                        25.655   17.7      0.086    0.1            
-Partition u_ch3                                        25.779   17.7      0.086    0.1            
-Maps (map_unit, skid stage, readout core side)         23.508   16.2      0.076    0.1            
-Estimator and loop                                      5.545    3.8      0.017    0.0            
-Ungated top (trunk included)                           13.815    9.5     13.639    9.4            
+Partition u_ch0                                        25.428   17.5      0.086    0.1      25.411
+Partition u_ch1                                        25.538   17.6      0.086    0.1      25.519
+Partition u_ch2                                        25.655   17.7      0.086    0.1      25.633
+Partition u_ch3                                        25.779   17.7      0.086    0.1      25.770
+Maps (map_unit, skid stage, readout core side)         23.508   16.2      0.076    0.1       5.149
+Estimator and loop                                      5.545    3.8      0.017    0.0       0.455
+Ungated top (trunk included)                           13.815    9.5     13.639    9.4      10.583
 ==============================================  =============  =====  =========  =====  ==========
 
 Inside each partition, with its own two SRAMs, the workload takes 25.71
@@ -107,6 +107,42 @@ take 101.86 mW of standard-cell power inside them (70.1% of the workload), and
 (33.9%), ahead of the flops' clock pins (35.85 mW). The top's padding costs
 12.40 mW, and the maps region's tree and padding stay open for the whole
 workload.
+
+After the changes
+-----------------
+
+The "after" column is the workload run on neman_corr-14, the top with the
+activity gating, the planned partition tree of corr_channel-14 and the new
+top tree, read on its routed database before the repair round (``5_route.odb``
+written out as a netlist, with the typical extraction that the repair round
+made of it, ``5_4_eco.spef``). The repair round had not finished at this
+commit, so these are not the final layout's figures, though the round changes
+under 700 of the top's cells. Idle on the same database is 10.831 mW, 9.1% of
+the workload's 118.503 mW. We ran::
+
+    make check-idle-power power-breakdown CHECKS_WORK=... \
+        POWER_TOP_NETLIST=.../5_route.v POWER_TOP_SPEF=.../5_4_eco.spef
+
+Read by group, the saving of 26.7 mW splits by change as follows.
+
+=====================================  ==========  ==================================================
+change                                 saving      groups that moved (mW)
+=====================================  ==========  ==================================================
+top tree balanced to the new           12.0 mW     padding 12.40 to 0.35
+partition arrival
+activity gating                        14.7 mW     maps tree 9.02 to 2.50, estimator tree 2.65 to
+                                                   0.25, flop clock pins 35.85 to 30.21, top leaf
+                                                   gates 0.29 to 0.18
+planned partition tree                 0.3 mW      partition trees 49.25 to 48.97
+=====================================  ==========  ==================================================
+
+The ungated branch grew by 0.25 mW. The planned partition tree saves almost
+nothing, because it holds about as many buffers as the stock tree (1,485
+against 1,383) and most of its power is in the leaf buffers that drive the
+flops. The padding fell mostly with the top's new balance method, which
+padded 26 cells in the tree step on the released partition's views too (a top
+run on those views that was stopped before its repair round finished). The
+groups are not fully separable, since each change was not laid out alone.
 
 What it leaves out
 ------------------

@@ -56,21 +56,63 @@ names the partition's power run and window, the sustained part of
 `+case=basic` (18.12 mW on corr_channel-12, `doc/verification.rst`, "Power
 runs"), and the record is renewed with the next release.
 
-The figures of release 1.2 are the "before" column of the power recovery now
-in progress: the workload's standard-cell power on the idle-power check's
-basis (145.0 mW), a planned partition clock tree, a top tree with less
-padding and no antenna diode on a clock net, and activity gating of the maps
-and estimator regions.
+### Power recovery after release 1.2
 
-The activity gating is in the RTL. The maps and estimator gates now open only
-for work, each on its own enable register, where both used to open whenever a
-channel was assigned. In the top bench's `workload` run they pass 23.1% and
-8.3% of the core edges, against 96.1% before, and with no channel assigned
-they stay shut apart from the cycles after reset and around aiding words
-(`doc/spec.rst`, "Clock gating"). The locked benches, coverage and mutants pass
-on it at both bars, and `make check-gating` tests the gates' corner cases
-(`doc/verification.rst`, "Gating test"). Neither level has been laid out with
-it yet, so the table below still gives release 1.2.
+Release 1.2's figures are the "before" column of a power-recovery job that
+keeps the function at the ports, the outline and every limit. It is judged on
+the idle-power check's basis (its tool, corner and the `workload` and `idle`
+runs), which `make power-breakdown` splits by group and region
+(`runs/power_breakdown.rst`). On release 1.2 the workload takes 145.240 mW of
+standard-cell power; the partitions' own clock trees are the largest item
+(49.25 mW), then the flops' clock pins (35.85 mW), the top's clock padding
+(12.40 mW) and the maps and estimator regions, which were clocked through the
+whole workload (29.05 mW).
+
+Three changes are in, each on its own commits:
+
+- A planned partition clock tree (`flow/corr_channel/spine.tcl`,
+  `runs/partition_tree.rst`): a placed spine of buffers from the `clk` pin
+  with taps every 192 um, the tree builder below the taps only.
+- A top tree balanced to it (`flow/neman_corr/balance.tcl`): early branches
+  are padded once where they leave the tree, and the antenna repair leaves
+  clock nets alone (`flow/common/clock_antenna.tcl`). The trunk report and
+  `make check-clock` now read block skew by one method.
+- Activity gating (an RTL change whose reason is the breakdown): the maps and
+  estimator gates open for work, each on its own enable register, with a
+  one-cycle hold and qualified readies (`doc/spec.rst`, "Clock gating"). In
+  the top bench's `workload` run they pass 23.1% and 8.3% of the core edges,
+  against 96.1% before. The locked benches, coverage and mutants pass on it,
+  and `make check-gating` runs each case of review rows PR-1 to PR-3 and a
+  bad input.
+
+Where the job stands at this commit (release 1.2 against the runs named):
+
+| figure | release 1.2 | now | run | target | state |
+|---|---|---|---|---|---|
+| workload standard-cell power, idle-power check's basis | 145.240 mW | 118.503 mW | neman_corr-14 before its repair round | at most 130.5 mW | met on that database |
+| idle against workload | 9.7% (14.075 mW) | 9.1% (10.831 mW) | as above | at most 18% | met on that database |
+| partition tree from `clk`, slow | 1.945 to 2.319 ns | 1.473 to 1.787 ns | corr_channel-14 (tree as corr_channel-tree) | at most 1.3 ns | missed |
+| spread over a partition's flops | 0.374 ns | 0.314 ns | as above | at most 0.35 ns | met |
+| spread over its flops and clock gates | 1.488 ns | about 1.54 ns (gates 0.246 to 1.237 ns) | as above | at most 0.35 ns | missed |
+| SRAM lead over the flops | -0.138 ns | 0.020 and 0.036 ns | as above | at most 0.4 ns | met |
+| top padding cells on the clock | 3,250 | 49 in the tree step | neman_corr-14 | at most 1,000 | met so far; the repair round pads again |
+| antenna diodes on clock nets | 2 | the antenna repair put none on a clock net in global or detailed routing (before the repair round) | neman_corr-14 | 0 | not judged on a final layout yet |
+| insertion, block skew, gate spread | 4.682 ns, 0.688 ns, 1 ps | 3.69 to 4.24 ns at the tree step, gates 0.897 ns | neman_corr-14 | 5.1 ns, 0.75 ns, 150 ps | not judged on a final layout yet |
+| sign-off, partition | PASS | 28 pass, `record` fails (power on the old basis) | corr_channel-14 | PASS | open |
+| sign-off, top | PASS | not run | | PASS | open |
+
+corr_channel-14 passes every sign-off check but `record`: setup +0.087 ns,
+hold +0.075 ns, 42,921 placed cells at 52.46%, 17.321 mW over the named power
+window, and 0.073% IR drop (`runs/partition_tree.rst`). The integrated top,
+neman_corr-14, has been synthesised with the gating (the two gates' enables
+are separate registers), placed, given its tree and routed with no overflow
+in global routing and no violation at the end of detailed routing. Its repair
+round (two rounds of `flow/common/eco.tcl`) was still routing at this commit, so no top figure here is a sign-off figure. The power
+figures of the table come from its routed database before that round
+(`runs/power_breakdown.rst`, "After the changes"). Release 1.3 needs that
+layout finished, a clean `make signoff` with the record renewed, the release
+runs, `make views` and the stricter antenna deck. The open items are listed in
+`signoff/pending`.
 
 The top's DRC runs the kit's main rules only, as sign-off does above 10,000
 cells. Figures come from `runs/signoff_runs.rst` and `runs/signoff.csv`; the
@@ -128,15 +170,22 @@ Known weaknesses, not yet acted on:
 - The stricter antenna deck finds three gates between 200 and 220 on
   neman_corr-11: two SRAM inputs (203.7, 201.5) and a repair buffer's input
   (200.1), under the 220 that may stand (`runs/antenna_strict.rst`).
-- Two antenna diodes sit on core_clk nets of neman_corr-11. Since `566d1bf`
-  the top's antenna repair leaves clock nets alone, and since `fd5b90b` the
-  trunk report admits no diode on a clock net again, so it fails on that
-  layout until the top is routed anew.
-- Since `fd5b90b` the trunk report and `make check-clock` time the
-  partitions' trees in one way (block skew 0.688 ns on neman_corr-11 in both),
-  and `make check-clock` holds the partition to the planned tree's 0.35 ns
-  over flops and clock gates, which the stock tree of corr_channel-12 misses
-  (1.488 ns).
+- Two antenna diodes sit on core_clk nets of neman_corr-11, the released
+  layout. The top's antenna repair now leaves clock nets alone, and the trunk
+  report admits no diode on a clock net again, so it fails on that layout.
+- The trunk report and `make check-clock` now time the partitions' trees in
+  one way (block skew 0.688 ns on neman_corr-11 in both). `make check-clock`
+  holds the partition to the planned 0.35 ns over flops and clock gates,
+  which both the stock tree (1.488 ns) and the planned tree (about 1.54 ns)
+  miss, since the lag banks' gates drive 1,152 flops each and so sit high in
+  the tree. Cloning those gates was not tried.
+- The planned partition tree saves 0.3 mW by itself (`runs/power_breakdown.rst`)
+  and misses its insertion budget by 0.49 ns.
+- The gating's wake term for `aid_in` does nothing in this RTL, since
+  `aid_in` writes channels over `ctl_` and never hands a word to
+  `delay_loop`. It stays, as the plan asks, and keeps the estimator clocked
+  for a few cycles a word. Three hand mutants of the gating survive both the
+  locked benches and `make check-gating` (`doc/verification.rst`).
 - The repair round's own figures do not match sign-off's. On neman_corr-11 its
   second round read +0.102 ns of setup and +0.018 ns of hold after routing,
   against sign-off's +0.145 and +0.062 ns, so there it was pessimistic. On
@@ -176,8 +225,8 @@ Verilator, Icarus Verilog, GNU make and Python 3 with pytest (installed by
 
 The test command is `make ci`. It runs the model tests, the function checks of
 `signoff` at both levels (lock, design, bench, coverage, mutants), the
-four-state reset and sample latency checks with their runs on bad inputs, the
-channel flow through placement with its floorplan check and that check's run
+four-state reset, sample latency and gating checks with their runs on bad
+inputs, the channel flow through placement with its floorplan check and that check's run
 on a bad configuration, and `signoff run --early` on the placed channel and on
 the synthesised top.
 
@@ -187,7 +236,8 @@ the synthesised top.
 | `make channel-views` | the partition's abstract, Liberty views (one session a corner) and GDS for the top |
 | `make top-final` | the top from RTL and the channel's views to GDS (`top-route`, `top-eco` and the like stop earlier) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then every own check and its bad-input run |
-| `make check-NAME` | one own check: `four-state`, `sample-latency`, `scan-shift`, `scan-paths`, `clock`, `utilisation`, `channel-widths`, `partition-placement`, `partition-boundary`, `idle-power`, `flat-timing` |
+| `make check-NAME` | one own check: `four-state`, `sample-latency`, `scan-shift`, `scan-paths`, `clock`, `utilisation`, `channel-widths`, `partition-placement`, `partition-boundary`, `idle-power`, `flat-timing`, `gating` |
+| `make power-breakdown` | standard-cell power of the `workload` and `idle` runs by group and region, on the idle-power check's activity (run that check first) |
 | `make trunk-report` | the core_clk trunk at slow and fast: gate pins, enable slack in both modes, each region's leaves |
 | `make views` | hand-off views of both levels from the signed-off databases, each read back (`handoff.mk`) |
 | `make ci` | the checks above |
