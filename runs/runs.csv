@@ -37,3 +37,4 @@ corr_channel-13,signoff,0.116,0.000,0.073,0,0,741828,42462
 neman_corr-12,signoff,0.145,0.000,0.062,0,0,830142,41225
 corr_channel-tree,signoff,0.106,0.000,0.077,0,0,748224,42924
 corr_channel-14,signoff,0.087,0.000,0.075,0,0,748226,42921
+neman_corr-14,grt,0.172,0.000,0.060,0,,,36358
