@@ -249,7 +249,7 @@ behind it yet; those are work for the first full layout pass.
        by up to 0.4 ns within the 0.5 ns that the partition allows.
      - ``make check-clock``, whose partition part lists each SRAM's lead
        beside the spread over flops and over clock gates (corr_channel-14:
-       SRAM lead 0.020 and 0.036 ns)
+       SRAM lead 0.004 and 0.028 ns)
    * - PR-5
      - minor
      - The released workload reads 145.0 mW from the idle-power check and

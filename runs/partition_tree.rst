@@ -141,6 +141,16 @@ sign-off clock latency, skew (ns)        1.568, 0.307
 IR drop (%)                              0.073
 =======================================  =================
 
+The partition part of ``make check-clock`` (``checks/clock_report.tcl`` on
+corr_channel-14 with sign-off's slow extraction) reads::
+
+    flops: 5000, 1.462 to 1.785 ns after clk
+    clock gates: 65, 0.243 to 1.234 ns after clk
+    FAIL clock register_skew: 1.542 ns over flops and clock gates, 0.243 to 1.785 ns after clk, limit 0.35
+    PASS clock sram_lead: u_l1_mem/u_macro/A_CLK +0.004 ns ahead of the earliest flop, limit 0.4
+    PASS clock sram_lead: u_l5_mem/u_macro/A_CLK +0.028 ns ahead of the earliest flop, limit 0.4
+    PASS clock partition_skew: 0.351 ns over flops and SRAMs, 1.434 to 1.785 ns after clk, limit 0.5
+
 The record check fails only on the power, which ``runs/signoff.csv`` still
 holds on the old basis. This is the partition under the top of
 neman_corr-14.
@@ -162,9 +172,9 @@ What went unchecked or was missed
 * ``make check-clock`` stops at the top, whose database is not built in this
   run's folder; only its partition part was read, and ``check-clock-bad`` was
   not run. The top has not been timed with the new views.
-* The table above is corr_channel-tree's. The electrical fix was run in
-  corr_channel-14 (above), whose clock figures were not read again apart from
-  sign-off's own.
+* The first table is corr_channel-tree's; corr_channel-14's clock figures
+  are in its own section above. The spread over flops and clock gates
+  (1.542 ns) misses the planned 0.35 ns.
 * ``flow/corr_channel/clock.tcl`` keeps its own copy of the padding procedures
   that ``flow/corr_channel/leaves.tcl`` holds for the ECO round, since sharing
   them would rerun the partition from the tree step.

@@ -91,10 +91,10 @@ Where the job stands at this commit (release 1.2 against the runs named):
 |---|---|---|---|---|---|
 | workload standard-cell power, idle-power check's basis | 145.240 mW | 118.503 mW | neman_corr-14 before its repair round | at most 130.5 mW | met on that database |
 | idle against workload | 9.7% (14.075 mW) | 9.1% (10.831 mW) | as above | at most 18% | met on that database |
-| partition tree from `clk`, slow | 1.945 to 2.319 ns | 1.473 to 1.787 ns | corr_channel-14 (tree as corr_channel-tree) | at most 1.3 ns | missed |
-| spread over a partition's flops | 0.374 ns | 0.314 ns | as above | at most 0.35 ns | met |
-| spread over its flops and clock gates | 1.488 ns | about 1.54 ns (gates 0.246 to 1.237 ns) | as above | at most 0.35 ns | missed |
-| SRAM lead over the flops | -0.138 ns | 0.020 and 0.036 ns | as above | at most 0.4 ns | met |
+| partition tree from `clk`, slow | 1.945 to 2.319 ns | 1.462 to 1.785 ns | corr_channel-14, `checks/clock_report.tcl` | at most 1.3 ns | missed |
+| spread over a partition's flops | 0.374 ns | 0.323 ns | as above | at most 0.35 ns | met |
+| spread over its flops and clock gates | 1.488 ns | 1.542 ns (gates 0.243 to 1.234 ns) | as above | at most 0.35 ns | missed |
+| SRAM lead over the flops | -0.138 ns | 0.004 and 0.028 ns | as above | at most 0.4 ns | met |
 | top padding cells on the clock | 3,250 | 49 in the tree step | neman_corr-14 | at most 1,000 | met so far; the repair round pads again |
 | antenna diodes on clock nets | 2 | the antenna repair put none on a clock net in global or detailed routing (before the repair round) | neman_corr-14 | 0 | not judged on a final layout yet |
 | insertion, block skew, gate spread | 4.682 ns, 0.688 ns, 1 ps | 3.69 to 4.24 ns at the tree step, gates 0.897 ns | neman_corr-14 | 5.1 ns, 0.75 ns, 150 ps | not judged on a final layout yet |
@@ -176,11 +176,11 @@ Known weaknesses, not yet acted on:
 - The trunk report and `make check-clock` now time the partitions' trees in
   one way (block skew 0.688 ns on neman_corr-11 in both). `make check-clock`
   holds the partition to the planned 0.35 ns over flops and clock gates,
-  which both the stock tree (1.488 ns) and the planned tree (about 1.54 ns)
+  which both the stock tree (1.488 ns) and the planned tree (1.542 ns)
   miss, since the lag banks' gates drive 1,152 flops each and so sit high in
   the tree. Cloning those gates was not tried.
 - The planned partition tree saves 0.3 mW by itself (`runs/power_breakdown.rst`)
-  and misses its insertion budget by 0.49 ns.
+  and misses its insertion budget by 0.49 ns (1.785 ns).
 - The gating's wake term for `aid_in` does nothing in this RTL, since
   `aid_in` writes channels over `ctl_` and never hands a word to
   `delay_loop`. It stays, as the plan asks, and keeps the estimator clocked
