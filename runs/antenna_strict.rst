@@ -96,3 +96,24 @@ The gates were located from the markers' positions, (850.44, 958 to 960),
 (126.64, 958 to 960) and (645.55, 277 to 279) um, against the instances'
 outlines in the database. The third is a repair buffer whose input is joined
 by a long Metal5 wire (a Metal5 ratio of 197.4 of the 200.1).
+
+neman_corr-15 (release 1.3)
+---------------------------
+
+The same deck on the final GDS of neman_corr-15, the top of the clean
+``make signoff`` at commit 0546061 with the TopMetal1 grid (29 min 46 s on
+one core). Two gate areas were flagged, both of one flop, each on every layer
+from Metal2 up to TopMetal2 (12 markers, ``Ant.b_Metal2`` to
+``Ant.b_TopMetal2``). The cumulative ratio is 201.4 (``sum_m1_m2``; Metal2
+alone 199.0, Metal1 2.4), and nothing is above 220, so no fix was made. None
+of the SRAM inputs flagged on earlier layouts is flagged here.
+
+=================================================  ======================  =========
+instance                                           first flagged layer     ratio
+=================================================  ======================  =========
+``u_regs/acc_wdata[31]`` (sg13g2_sdfrbpq_1)        Metal2                  201.4
+=================================================  ======================  =========
+
+The gates were located from the markers' positions, (1745.14 to 1746.16,
+250.07 to 252.54) um, against the instances' outlines in the database. Which
+of the flop's inputs carries the Metal2 wire was not traced.

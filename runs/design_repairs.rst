@@ -189,5 +189,9 @@ against 118.824 mW of workload (9.5%), and the trunk report found no diode on a
 clock net. The balancing placed 95 cells on the clock (padding and fanout
 splits).
 
-Not run on these layouts: one clean ``make signoff`` at a single commit,
-``signoff run --release``, ``make views`` and the stricter antenna deck.
+One clean ``make signoff`` at 0546061 then rebuilt both levels from an
+empty build folder, byte for byte the same databases, with SIGNOFF PASS at
+both levels and every own check passing but ``check-clock``'s partition item;
+``signoff run --release`` passed at both levels, and ``make views`` and the
+stricter antenna deck ran on the same layout (``runs/signoff_runs.rst``,
+release 1.3).

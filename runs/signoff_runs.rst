@@ -6,6 +6,107 @@ at each level and then every own check with its bad-input run. Each run here
 was made in a fresh clone whose ``build/`` was a link to a new, empty folder
 under /var/cache, with ``SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``.
 
+One invocation at 0546061 (corr_channel-14, neman_corr-15): release 1.3
+------------------------------------------------------------------------
+
+One ``make signoff`` from an empty build folder at 0546061, the commit that
+holds every design repair, the TopMetal1 grid and the crossing list of
+146bd62. It started at 20:30:42 and ran to its end without a stop or a
+restart, in 3 h 24 min 35 s (wall clock, from the start and end times that
+the invoking shell wrote). Beside it ran the partition's release run, the
+stricter antenna deck on the top's GDS and, in its last 24 minutes, the top's
+release run:
+
+=======================================  ===========  =======
+step                                     ended        elapsed
+=======================================  ===========  =======
+partition, synthesis to views            21:12        42 min
+top, synthesis to routing                22:02        1 h 31
+partition sign-off (beside the top)      22:12        1 h 42
+top, repair round (two rounds)           22:54        2 h 23
+top, final stage                         22:58        2 h 27
+top sign-off                             23:31        3 h 01
+own checks and their bad-input runs      23:55        3 h 25
+=======================================  ===========  =======
+
+::
+
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS neman_corr: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    own checks failed: check-clock
+    make signoff: failed: own-checks
+
+Both levels give SIGNOFF PASS. The lock check had nothing to compare in the
+clone (it has no lock beside it); ``signoff lock`` in the working copy of the
+same commit printed ``LOCK PASS`` (0 of 15 locked files missing or changed).
+The run repeats the level-by-level runs exactly: the final netlists, DEF files
+and databases of both levels are byte for byte those of corr_channel-14 (built
+at 2f096d0) and neman_corr-15 (built at 1a99be5); the synthesis netlists
+differ only in the source paths of their attributes, and the GDS files in the
+bytes that carry the time of writing. The repair round printed the same lines
+(+0.370 ns and +0.111 ns routed and extracted), and ``runs/signoff.csv``,
+renewed by ``--record``, came out unchanged. Sign-off's figures:
+
+=======================  ===================================  ===================================
+figure                   corr_channel-14                      neman_corr-15
+=======================  ===================================  ===================================
+setup, hold (ns)         +0.087, +0.075                       +0.372, +0.111
+timed endpoints          35,521                               40,128
+exceptions, excepted     2, 0                                 16, 13,522 (all at crossings)
+power (recorded)         17.321 mW                            84.942 mW
+cell area                748,230 um2                          770,700 um2
+wire length              2.10 m                               3.21 m
+=======================  ===================================  ===================================
+
+``make signoff`` failed only on ``check-clock``, whose partition item is the
+listed miss of the power-recovery job (``signoff/pending``)::
+
+    FAIL clock register_skew: 1.542 ns over flops and clock gates, 0.243 to 1.785 ns after clk, limit 0.35
+
+Every other item of that check passed, the top's among them. The other twelve
+own checks passed, and all thirteen bad-input runs failed as they must:
+
+=========================  ==================================================  ======
+own check                  figure                                              result
+=========================  ==================================================  ======
+four-state reset           0 unknown control outputs at 3,182 instants         pass
+sample latency             4 cycles in every channel and band                  pass
+scan shift                 3,118 shifts, 0 chains failing                      pass
+clock, partition           flops and gates 0.243 to 1.785 ns (1.542 ns),       fail
+                           flops and SRAMs 0.351 ns, SRAM lead 0.004 and
+                           0.028 ns
+clock, top                 insertion 4.185 ns, block skew 0.552 ns, gate       pass
+                           spread 0 ps, six enables with 0.810 ns or more
+trunk report               slow and fast, func and shift, 19 of 19 each; no    pass
+                           diode on a clock net
+scan paths                 23 heads and tails, 6,527 scan flops                pass
+utilisation                52.46%                                              pass
+channel widths, placement  37.8 um; 23 of 23 floorplan items                   pass
+partition boundary         732 of 732 pins within the port context             pass
+idle power                 11.271 mW, 9.5% of the workload's 118.824 mW        pass
+flat timing                six sessions; worst setup +0.372 ns, hold +0.075    pass
+                           ns
+power breakdown            every cell in one group and one region              pass
+=========================  ==================================================  ======
+
+Release runs in the same clone, each with its own ``--out``:
+
+::
+
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS corr_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS neman_corr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The partition's release run took 14 min 33 s (22:12 to 22:27, beside the top's
+repair round), the top's 36 min 10 s (23:31 to 00:07, beside the own checks).
+As a release above 10,000 cells, each level's DRC ran the kit's main rules;
+the run of ``make signoff`` had passed the partition's extra rules as well.
+``make views`` (10 min 1 s) and ``make views-bad`` ran in the same clone
+after ``make signoff`` (``runs/views.rst``), and the stricter antenna deck on
+the top's GDS (29 min 46 s, ``runs/antenna_strict.rst``). This is release 1.3.
+
 One invocation at ecbaadb (corr_channel-13, neman_corr-12)
 ----------------------------------------------------------
 
