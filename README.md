@@ -19,13 +19,21 @@ and up the bend column.
 
 ## Status
 
-Release 1.2 is commit `ecbaadb`, with corr_channel-13 and neman_corr-12: both
-levels gave SIGNOFF PASS there and every own check passed, in one
-`make signoff` from a clean checkout with an empty build folder (3 h 59 min),
-and `signoff run --release` passed at both levels on the same layout
-(`runs/signoff_runs.rst`). Its figures are the "release 1.2" column below.
+Release 1.3 is commit `0546061`, with corr_channel-14 and neman_corr-15. One
+`make signoff` from a clean checkout with an empty build folder rebuilt both
+levels there (3 h 25 min) and both gave SIGNOFF PASS (28 and 29 checks, the
+record of each renewed unchanged); `signoff run --release` then passed at both
+levels on the same layout (29 and 30 checks), and `make views` and the
+stricter antenna deck ran on it (`runs/signoff_runs.rst`). `make signoff`
+itself ended failed, on one own check: `check-clock` misses the partition's
+planned spread over flops and clock gates (1.542 ns against 0.35 ns), an open
+target of the power-recovery job below, listed in `signoff/pending` with the
+partition's insertion. Every other own check passed, and every bad-input run
+failed as it must. The figures below are release 1.3's unless a row names
+another run.
 
-Two jobs have changed the design since, and this commit is **not signed off**:
+Release 1.3 holds two jobs since release 1.2 (`ecbaadb`, corr_channel-13 and
+neman_corr-12):
 
 - Power recovery: a planned partition clock tree, a top tree balanced to it,
   and activity gating of the maps and estimator regions (below).
@@ -36,36 +44,30 @@ Two jobs have changed the design since, and this commit is **not signed off**:
   end on TopMetal1, with sign-off's static drop fed where the SoC's TopMetal2
   grid joins them.
 
-The layout of this commit is corr_channel-14 and neman_corr-15:
+The release in figures:
 
-- corr_channel-14 (partition sources unchanged since `2f096d0`, built there on
-  this machine): SIGNOFF PASS, 29 checks, with the record renewed at 17.321 mW
-  over the named power window. Every figure repeats the first corr_channel-14
-  run: setup +0.087 ns, hold +0.075 ns, 42,921 placed cells.
-- neman_corr-15 (`1a99be5`, the repaired RTL, the TopMetal1 grid and
-  corr_channel-14's views): 29 of 30 sign-off checks pass, DRC and LVS among
-  them, with setup +0.372 ns, hold +0.111 ns, 16 exceptions and 13,522
-  excepted endpoints, 0.305% static drop fed at the SoC's 710 crossings a net,
-  and 84.94 mW (108.37 mW recorded for release 1.2). `crossings` failed on two
-  read-pointer bits (`u_l1_fifo.u_fifo.rd_bin[3]` and its L5 twin), which
-  synthesis now shares with the Gray pointer's top bit, as it already did on
-  the write side. `signoff/neman_corr.toml` lists them since `146bd62`,
-  and `signoff run --only crossings` then passed on the same layout.
-- The top's clock, on the final layout (`make check-clock`,
-  `make trunk-report`): insertion 4.185 ns, block skew 0.552 ns, the six gates'
-  clock pins within 0 ps, 95 balancing cells on the clock (padding and fanout
-  splits, 3,250 in release 1.2) and no antenna diode on a clock net.
-- Own checks on corr_channel-14 and neman_corr-15 (`make own-checks`): every
-  check passes but `check-clock`, which fails on the partition's budget over
-  flops and clock gates (1.542 ns against 0.35 ns, listed in
-  `signoff/pending`); its top items all pass. Flat timing: setup +0.372 ns,
-  hold +0.075 ns (fast), both modes. Idle power: 11.271 mW, 9.5% of the
-  workload's 118.824 mW.
+- corr_channel-14: setup +0.087 ns, hold +0.075 ns, 42,921 placed cells,
+  17.321 mW over the named power window, 0.073% static drop; DRC with the
+  kit's extra rules and LVS clean.
+- neman_corr-15: setup +0.372 ns, hold +0.111 ns, 16 exceptions and 13,522
+  excepted endpoints (all at crossings), 0.305% static drop fed at the SoC's
+  710 crossings a net, 84.94 mW (108.37 mW recorded for release 1.2); main
+  DRC deck and LVS clean.
+- The top's clock (`make check-clock`, `make trunk-report`): insertion
+  4.185 ns, block skew 0.552 ns, the six gates' clock pins within 0 ps, 95
+  balancing cells on the clock (padding and fanout splits, 3,250 in release
+  1.2) and no antenna diode on a clock net.
+- Flat timing: setup +0.372 ns, hold +0.075 ns (fast), both modes. Idle
+  power: 11.271 mW, 9.5% of the workload's 118.824 mW.
+- Hand-off views (`make views`, `runs/views.rst`): each level's abstract,
+  netlists, one Liberty view a corner written in a session of its own, and
+  constraints, all read back; the top's Liberty view is within 0.077 ns of
+  its netlist.
+- The stricter antenna deck flags one flop's input at a ratio of 201.4, under
+  the 220 that may stand (`runs/antenna_strict.rst`).
 - The function checks (`make ci-top-function`: lock, design, 18 bench items,
-  coverage, mutants) and `make ci-rtl-checks` pass on the repaired RTL, and
-  the CI dry run passed at `1a99be5` (17 min 2 s).
-- Not run at this commit: a clean `make signoff`, `signoff run --release`,
-  `make views` and the stricter antenna deck. Release 1.3 waits for them.
+  coverage, mutants) and `make ci-rtl-checks` pass; the CI dry run passed at
+  `1a99be5`, whose sources and flow are those of the release.
 
 The open items are listed in `signoff/pending`.
 
@@ -98,10 +100,10 @@ Three changes are in, each on its own commits:
   and `make check-gating` runs each case of review rows PR-1 to PR-3 and a
   bad input.
 
-Where the job stands at this commit (release 1.2 against the runs named; the
-final-layout figures of neman_corr-15 include the design repairs):
+Where the job stands (release 1.2 against release 1.3; the final-layout
+figures of neman_corr-15 include the design repairs):
 
-| figure | release 1.2 | now | run | target | state |
+| figure | release 1.2 | release 1.3 | run | target | state |
 |---|---|---|---|---|---|
 | workload standard-cell power, idle-power check's basis | 145.240 mW | 118.824 mW | neman_corr-15 | at most 130.5 mW | met |
 | idle against workload | 9.7% (14.075 mW) | 9.5% (11.271 mW) | neman_corr-15 | at most 18% | met |
@@ -113,20 +115,19 @@ final-layout figures of neman_corr-15 include the design repairs):
 | antenna diodes on clock nets | 2 | 0 | neman_corr-15, `make trunk-report` | 0 | met |
 | insertion, block skew, gate spread | 4.682 ns, 0.688 ns, 1 ps | 4.185 ns, 0.552 ns, 0 ps | neman_corr-15, `make check-clock` | 5.1 ns, 0.75 ns, 150 ps | met |
 | sign-off's power figure, top | 108.37 mW | 84.94 mW | neman_corr-15 | recorded | recorded in `runs/signoff.csv` |
-| sign-off, partition | PASS | PASS (29 checks) | corr_channel-14 | PASS | met, not yet from one clean run |
-| sign-off, top | PASS | 29 of 30; `crossings` passed once its list was mended | neman_corr-15 | PASS | open until the clean run |
+| sign-off, partition | PASS | PASS (28 checks; 29 at `--release`) | corr_channel-14 | PASS | met |
+| sign-off, top | PASS | PASS (29 checks; 30 at `--release`) | neman_corr-15 | PASS | met |
 
 The partition's insertion and the spread over its flops and clock gates are
 missed after one routed arrangement of the planned tree; the lag banks' two
-gates each drive 1,152 flops (`runs/partition_tree.rst`). Release 1.3 needs a
-clean `make signoff` at one commit, the release runs, `make views` and the
-stricter antenna deck.
+gates each drive 1,152 flops (`runs/partition_tree.rst`). Both stay open in
+`signoff/pending`, and `make signoff` fails on the second through
+`check-clock`.
 
 The top's DRC runs the kit's main rules only, as sign-off does above 10,000
-cells. Figures of corr_channel-14 and neman_corr-15 come from their sign-off
-runs and `make own-checks` on them (`runs/design_repairs.rst`, "Layout and
-sign-off"); rows that name release 1.2's runs come from `runs/signoff_runs.rst`
-and have not been taken again.
+cells. Figures of corr_channel-14 and neman_corr-15 come from release 1.3's
+`make signoff` and the runs beside it (`runs/signoff_runs.rst`); rows that
+name other runs have not been taken again.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -143,15 +144,15 @@ and have not been taken again.
 | skew, block and partition | 0.8 ns, 0.5 ns | 0.552 ns, 0.351 ns | neman_corr-15, corr_channel-14 | met |
 | regional gate spread | 150 ps | 0 ps (0.877 ns at all six) | neman_corr-15 | met |
 | idle power | at most 18% of the workload's | 9.5% (11.3 of 118.8 mW) | neman_corr-15 | met |
-| scan chains | 4 per partition, 4 + 3 at the top | 23 chains, 26,488 flops shifted; path proof passes | own checks, neman_corr-11 | met |
-| placed cells | about 83,500 in the requirements, about 210,000 in the corrected plan | 4 x 42,462 + 41,225 = 211,073 at the minimum `LAGS` of 24 | corr_channel-12, neman_corr-11 | met (corrected plan) |
+| scan chains | 4 per partition, 4 + 3 at the top | 23 chains, 26,527 flops shifted; path proof passes | neman_corr-15 | met |
+| placed cells | about 83,500 in the requirements, about 210,000 in the corrected plan | 4 x 42,921 + 37,811 = 209,495 at the minimum `LAGS` of 24 | corr_channel-14, neman_corr-15 | met (corrected plan) |
 | partition utilisation | 52% | 52.46% | corr_channel-14 | met |
-| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm (1,636,879 um2, goal at most 1,637,000) | corr_channel-12 | grown, goal met |
-| outline side S | about 2.92 mm | 3.595 mm | neman_corr-11 | grown |
+| partition outline | about 1.25 x 0.86 mm | 1.547 x 1.058 mm (1,636,879 um2, goal at most 1,637,000) | corr_channel-14 | grown, goal met |
+| outline side S | about 2.92 mm | 3.595 mm | neman_corr-15 | grown |
 | sample latency | equal, at most 6 cycles | 4 cycles in every channel and band | RTL | met |
 | IR drop | 1.0% partition, 2.0% top | 0.073% partition (whole TopMetal1 straps ideal), 0.305% top (fed at the SoC's 710 TopVia2 crossings a net) | corr_channel-14, neman_corr-15 | met |
 | sample rate, workload | at least 57.25 MS/s | 57.288 MS/s | `neman_corr_tb +test=workload` | met |
-| antennas across the partition edge | ratio up to 220 may stand in the stricter deck | worst 203.7 (SRAM input) | neman_corr-11 | met |
+| antennas across the partition edge | ratio up to 220 may stand in the stricter deck | worst 201.4 (a flop's input; no SRAM input flagged) | neman_corr-15 | met |
 | benches, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass at both levels: top 27 and 18, channel 27 and 19 (survivors in `doc/verification.rst`) | signoff | met |
 
 The requirements' estimate of about 83,500 placed cells cannot be reached with
@@ -190,11 +191,11 @@ Known weaknesses, not yet acted on:
   four partitions' sample inputs where the plan has one copy beside each
   partition. Timing and the boundary check pass, with the repair round's
   buffers on those nets.
-- The stricter antenna deck finds three gates between 200 and 220 on
-  neman_corr-11: two SRAM inputs (203.7, 201.5) and a repair buffer's input
-  (200.1), under the 220 that may stand (`runs/antenna_strict.rst`).
-- The trunk report and `make check-clock` now time the partitions' trees in
-  one way (block skew 0.688 ns on neman_corr-11 in both). `make check-clock`
+- The stricter antenna deck finds one flop's input between 200 and 220 on
+  neman_corr-15 (201.4, `u_regs/acc_wdata[31]`), under the 220 that may stand
+  (`runs/antenna_strict.rst`); no diode was added for it.
+- The trunk report and `make check-clock` time the partitions' trees in
+  one way (block skew 0.552 ns on neman_corr-15 in both). `make check-clock`
   holds the partition to the planned 0.35 ns over flops and clock gates,
   which both the stock tree (1.488 ns) and the planned tree (1.542 ns)
   miss, since the lag banks' gates drive 1,152 flops each and so sit high in
@@ -206,17 +207,19 @@ Known weaknesses, not yet acted on:
   `delay_loop`. It stays, as the plan asks, and keeps the estimator clocked
   for a few cycles a word. Three hand mutants of the gating survive both the
   locked benches and `make check-gating` (`doc/verification.rst`).
-- The repair round's own figures do not match sign-off's. On neman_corr-11 its
-  second round read +0.102 ns of setup and +0.018 ns of hold after routing,
-  against sign-off's +0.145 and +0.062 ns, so there it was pessimistic. On
-  neman_corr-8 it had read +0.111 ns of setup before routing its new cells,
-  where sign-off then found -0.064 ns.
+- The repair round's own figures have not always matched sign-off's. On
+  neman_corr-15 its routed, extracted figures (+0.370 and +0.111 ns) lie
+  within 2 ps of sign-off's. On neman_corr-11 its second round read
+  +0.102 ns of setup and +0.018 ns of hold after routing, against sign-off's
+  +0.145 and +0.062 ns, and on neman_corr-8 it had read +0.111 ns of setup
+  before routing its new cells, where sign-off then found -0.064 ns.
 - Nine mutants survive the benches (four in the channel, five at the top),
   none of them reachable by a short legal test as far as the RTL was read;
   each is listed with its reason in `doc/verification.rst`. Two of them are
   long counters that show only after 2^24 samples.
-- The top's hold margin is +0.062 ns at the fast corner (+0.111 ns on
-  neman_corr-10), on the write data into map SRAM 7 (`A_DIN[12]`).
+- The top's hold margin is +0.111 ns in sign-off and +0.075 ns in the flat
+  timing check, at the fast corner (neman_corr-15); the path of the flat
+  figure was not traced here.
 
 ## Layout of the repository
 
@@ -268,8 +271,9 @@ result and is not committed. The `eco` stage of each level repairs the routed
 database from its extraction and routes it again (`flow/common/eco.tcl`); the
 top runs a second round of the same script on its routed result
 (`ECO_ROUNDS = 2`). `make signoff` runs the partition's
-sign-off beside the top's flow; from an empty build folder it took about
-3 h 54 to 3 h 59 min on 15 cores (`runs/signoff_runs.rst`).
+sign-off beside the top's flow; from an empty build folder it took
+3 h 25 min for release 1.3 and 3 h 54 to 3 h 59 min for earlier layouts, on
+15 cores (`runs/signoff_runs.rst`).
 
 ## RTL freeze
 
