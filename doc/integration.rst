@@ -8,13 +8,10 @@ pads. Function, ports and registers are specified in :doc:`spec` and
 :doc:`interface`, the floorplan and clocking in :doc:`floorplan`, and the
 constraints in :doc:`constraints`.
 
-Unless another run is named, every figure here comes from the routed top of
-run neman_corr-11 and the routed partition of run corr_channel-12, which one
-``make signoff`` built from a clean checkout of commit 8076987. The same
-command at commit ecbaadb repeated both levels byte for byte in their final
-netlists and the top's DEF (corr_channel-13 and neman_corr-12), with every
-own check passing. What is still
-open is listed at the end. Coordinates are in um, with the origin at the
+Unless another run is named, every figure here belongs to release 1.3
+(commit 0546061). Its routed partition, run corr_channel-14, and its routed
+top, run neman_corr-15, were both built by one ``make signoff`` from a clean
+checkout with an empty build folder. What is still open is listed at the end. Coordinates are in um, with the origin at the
 block's southwest corner and the block in R0.
 
 Outline and keep-outs
@@ -59,7 +56,7 @@ The block has 249 signal pins and the supplies VDD and VSS. Each signal pin is
 a 0.2 um by 1.0 um rectangle on a routing track, reaching 1 um in from its
 edge, on Metal2 along the south edge and the notch's lower edge and on Metal3
 along the west edge and the notch's west edge. The groups below were read from
-the neman_corr-11 database. Positions are pin centres.
+the neman_corr-15 database. Positions are pin centres.
 
 .. list-table::
    :header-rows: 1
