@@ -212,49 +212,50 @@ Clocks
 
 The four clocks are asynchronous to each other, and no clock leaves the block.
 In ``shift`` every clock port runs at 25 MHz. The arrival figures are sign-off's
-mean arrival at the top's own registers of each clock (neman_corr-11).
+mean arrival at the top's own registers of each clock (neman_corr-15).
 
 =========  ==========  =======================================  ============================  ======================
 clock      period      pin                                      tree                          mean arrival (ns)
                                                                                               slow, typ, fast
 =========  ==========  =======================================  ============================  ======================
-core_clk   8.695 ns    south, Metal2, x = 1797.6                trunk, hub and six regional   3.983, 2.550, 1.753
+core_clk   8.695 ns    south, Metal2, x = 1797.6                trunk, hub and six regional   3.657, 2.333, 1.597
                                                                 gates, then trees
-l1_clk     61.094 ns   notch west edge, Metal3, y = 2167.2      its own tree                  0.863, 0.550, 0.372
-l5_clk     24.437 ns   notch lower edge, Metal2, x = 1984.3     its own tree                  0.850, 0.541, 0.365
-host_clk   20.000 ns   south, Metal2, x = 877.4                 its own tree                  0.994, 0.630, 0.420
+l1_clk     61.094 ns   notch west edge, Metal3, y = 2167.2      its own tree                  0.871, 0.555, 0.375
+l5_clk     24.437 ns   notch lower edge, Metal2, x = 1984.3     its own tree                  0.859, 0.550, 0.374
+host_clk   20.000 ns   south, Metal2, x = 877.4                 its own tree                  0.995, 0.633, 0.425
 =========  ==========  =======================================  ============================  ======================
 
 ``core_clk`` runs north from its pin on a trunk of sg13g2_buf_16 to the clock
 hub at (1797.4, 1406.4), 1406 um away. The six regional gates sit in one row at
 the hub, and each channel gate drives a line of buffers to its partition's
-``clk`` pin. ``make check-clock`` and ``make trunk-report`` on neman_corr-11,
+``clk`` pin. ``make check-clock`` and ``make trunk-report`` on neman_corr-15,
 at the slow corner with sign-off's extraction, measure:
 
 ==========================================  ===================
 figure                                      ns
 ==========================================  ===================
-gates' clock pins                           0.871 to 0.872
-partition's own tree, after ``clk``         1.945 to 2.319
-top registers, earliest                     3.994
-insertion, latest leaf (in ``u_ch2``)       4.682, limit 5.1
-block skew                                  0.688, limit 0.8
+gates' clock pins                           0.877
+partition's flops, after ``clk``            1.462 to 1.785
+partition's clock gates, after ``clk``      0.243 to 1.234
+top registers                               3.633 to 4.082
+insertion, latest leaf (in ``u_ch3``)       4.185, limit 5.1
+block skew                                  0.552, limit 0.8
 ==========================================  ===================
+
+The trunk report finds no antenna diode on a ``core_clk`` net.
 
 The navigation receiver's tree must be balanced to ours, because its aiding
 budget (0 to 4.3 ns) counts from the mean arrival at our ``core_clk``
-registers. Its launching registers should therefore be clocked 3.983 ns after
-our ``core_clk`` pin at the slow corner, 2.550 ns at typical and 1.753 ns at
-fast (neman_corr-11), and none of our leaves is later than the insertion of
-4.682 ns. Sign-off takes the register nearest that mean at each corner as the
-reference (``u_map/carry_value_high[10]$_DFF_PN0_/CLK`` at the slow corner).
-The stand-alone SDC is written in one session over the three corners and names
-one register's clock pin for all of them
-(``u_readout/queue_mu_l5[5]$_DFFE_PN0P_/CLK``). Note that sign-off's mean lies
-0.011 ns below the earliest top register of the clock report. The cause has not
-been traced, and the aiding budget follows sign-off's figure. These figures
-move with every routed run, so the SoC should take them from the clock report
-of the run it receives.
+registers. Its launching registers should therefore be clocked 3.657 ns after
+our ``core_clk`` pin at the slow corner, 2.333 ns at typical and 1.597 ns at
+fast (neman_corr-15), and none of our leaves is later than the insertion of
+4.185 ns. Sign-off takes the register nearest that mean at each corner as the
+reference (``u_l5_fifo/u_drop_sync/q[3]$_DFF_PN0_/CLK`` at the slow corner).
+The stand-alone ``func`` SDC is written in one session over the three corners
+and names one register's clock pin for all of them
+(``u_l5_fifo/u_fifo/rd_select[0]$_DFFE_PN1P_/CLK``). These figures move with
+every routed run, so the SoC should take them from the clock report of the run
+it receives.
 
 The sample, register and map ports are timed from the clock at our pin, so
 ``l1_clk``, ``l5_clk`` and ``host_clk`` need no balancing. Their senders must
@@ -264,7 +265,7 @@ Port budgets
 ------------
 
 The budgets in each mode are those of :doc:`constraints`, "Port budgets", as
-sign-off checked them on neman_corr-11. Every input was timed with an
+sign-off checked them on neman_corr-15. Every input was timed with an
 sg13g2_buf_4 as its driver and every output with a 10 fF load, in both modes.
 The SoC should drive each input with at least that strength over a short wire
 and place a buffer next to each output pin. The Liberty views give the real
