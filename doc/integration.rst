@@ -300,7 +300,7 @@ host_rst_n    host_clk  A register write in flight is performed at most once, so
 While a domain is in reset its ports accept nothing (:doc:`spec`, "Clocks and
 resets"). The reset runs of the top testbench (``reset_domains``,
 ``reset_min``, ``reset_cross_reg``, ``reset_cross_fifo``) pass in sign-off's
-bench and gate-level checks of neman_corr-11. With ``test_mode`` high, each
+bench and gate-level checks of neman_corr-15. With ``test_mode`` high, each
 reset pin reaches its flops directly, and the tester holds all four released
 while it shifts.
 
@@ -316,26 +316,26 @@ with ``scan_en`` low and ``test_mode`` high, has no constraints of its own.
 
 There are 23 chains, none crossing a clock domain. ``make check-scan-shift``
 traces each one from ``scan_in`` through buffers and delay cells to
-``scan_out`` on the routed databases before it shifts through it, and the
-lengths agree with :doc:`spec`, "Scan".
+``scan_out`` on the routed databases before it shifts through it.
 
 =========  ==============================  =========  ======  ================
 chains     flops                           clock      length  traced on
 =========  ==============================  =========  ======  ================
-0 to 15    chain j of ``u_ch<c>`` is       core_clk   1,250   corr_channel-12,
+0 to 15    chain j of ``u_ch<c>`` is       core_clk   1,250   corr_channel-14,
            4 c + j                         (gated)            ports on
-                                                              neman_corr-11
-16 to 19   top, ``core_clk`` domain        core_clk   1,517   neman_corr-11
-20         top, ``l1_clk`` domain          l1_clk     120     neman_corr-11
-21         top, ``l5_clk`` domain          l5_clk     120     neman_corr-11
-22         top, ``host_clk`` domain        host_clk   180     neman_corr-11
+                                                              neman_corr-15
+16         top, ``core_clk`` domain        core_clk   1,526   neman_corr-15
+17 to 19   top, ``core_clk`` domain        core_clk   1,527   neman_corr-15
+20         top, ``l1_clk`` domain          l1_clk     120     neman_corr-15
+21         top, ``l5_clk`` domain          l5_clk     120     neman_corr-15
+22         top, ``host_clk`` domain        host_clk   180     neman_corr-15
 =========  ==============================  =========  ======  ================
 
-That makes 26,488 scan flops. A full load takes 1,517 shift cycles, or 60.7 us
+That makes 26,527 scan flops. A full load takes 1,527 shift cycles, or 61.1 us
 at 25 MHz. Each chain port has a buffer at its pin, and every head carries hold
 delay cells for tester data that changes at the clock edge (DR-14). ``make
-check-scan-shift`` and ``make check-scan-paths`` passed on corr_channel-12 and
-neman_corr-11.
+check-scan-shift`` and ``make check-scan-paths`` passed on corr_channel-14 and
+neman_corr-15.
 
 Exceptions
 ----------
@@ -343,13 +343,12 @@ Exceptions
 Every exception, with its reason and proof, is listed in :doc:`constraints`,
 "Exceptions". Rows 1 to 6 bound the crossings and the reset ports at 8.0 ns.
 Row 7 is read by the flow alone, and rows 8 to 10 are the case analyses that
-set the two modes. Release 1.0 (commit 118f797) still carried older
-constraints, in which the scan heads and tails were cut in ``func`` and all
-functional inputs bounded in ``shift``. Release 1.1 (commit 2bd8b6d) still
-bounded the aiding inputs in ``shift``. Since commit 6089102 the aiding pin
-register is blocked by ``scan_en``, and no exception outside a crossing reaches
-sign-off. An SoC timing run on the netlists
-and the extraction must read the stand-alone SDC of each mode, which carries
+set the two modes. Sign-off counts 16 exceptions with 13,522 excepted
+endpoints on neman_corr-15, none of them outside a clock-domain crossing.
+Releases 1.0 and 1.1 (commits 118f797 and 2bd8b6d) still carried exceptions
+at ports, the last of which went when commit 6089102 blocked the aiding pin
+register with ``scan_en``. An SoC timing run on the netlists and the
+extraction must read the stand-alone SDC of each mode, which carries
 all of them, or the crossings are timed as ordinary paths and fail. The Liberty
 views hold the crossings inside the model.
 
