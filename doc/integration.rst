@@ -389,23 +389,21 @@ cells' -40 C.
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS on these runs: corr_channel-12 with 28 checks,
-and neman_corr-11 with 29 checks, setup +0.145 ns and hold +0.062 ns. The top
-has 16 exceptions with 13,722 excepted endpoints, and none of them lies outside
-a clock-domain crossing. ``signoff/pending`` is empty. Release 1.1 had left two
-items open. The aiding inputs' bound in ``shift`` is gone, since commit
-6089102 blocks the aiding pin register with ``scan_en``. The placed-cell count,
-now 211,073 against the requirements' estimate of about 83,500, is carried by
-the plan's corrected size of about 210,000.
+Both levels give SIGNOFF PASS on these runs: corr_channel-14 with 28 checks,
+and neman_corr-15 with 29 checks, setup +0.372 ns and hold +0.111 ns. ``signoff
+run --release`` passed on the same layouts with 29 and 30 checks.
 
-In that ``make signoff`` the trunk report failed on its network rule, because
-the repair round's antenna repair had put two antenna diodes (``ANTENNA_36``
-and ``ANTENNA_138``) on ``core_clk`` nets. At commit ecbaadb the rule admitted
-one antenna diode on each clock net, and the next ``make signoff`` (commit
-ecbaadb, corr_channel-13 and neman_corr-12, the same layout) passed every level
-and every own check. Since commit fd5b90b the rule admits none again, and the
-top's antenna repair leaves clock nets alone (commit 566d1bf), so the trunk
-report fails on neman_corr-11 until the top is routed anew.
+``signoff/pending`` holds two planned targets of the partition's clock tree
+that corr_channel-14 misses. ``make check-clock`` finds its flops and clock
+gates spread over 1.542 ns against the planned 0.35 ns, so ``make signoff``
+ends failed on that item, and the latest flop is clocked later than the
+planned 1.3 ns after ``clk`` (``partition_insertion``). Both lie inside the
+partition's own tree, and the top's insertion and block skew meet their limits
+with them (see "Clocks").
+
+The placed-cell count, 209,495 (4 x 42,921 + 37,811), against the
+requirements' estimate of about 83,500, is carried by the plan's corrected
+size of about 210,000.
 
 Some checks have not been run on these databases or ran only in part:
 
@@ -425,8 +423,7 @@ Some figures rest on an estimate or a model:
 * At the top, sign-off did not check antennas at the partitions' inputs, since
   the partition's abstract gives no gate area. DRC and LVS at the top take the
   partitions and the SRAMs as black boxes. The partition passed both on its
-  own on corr_channel-12, with the kit's extra DRC rules. The stricter antenna
-  deck on neman_corr-11 gives a worst cumulative ratio of 203.7, at the inputs
-  of map SRAMs ``u_map/g_mem[7]`` (203.7) and ``u_map/g_mem[6]`` (201.5) and
-  of the repair buffer ``u_map/g_mem[1].u_map/wire1604`` (200.1). Nothing is
-  above the 220 that may stand (``runs/antenna_strict.rst``).
+  own on corr_channel-14, with the kit's extra DRC rules. The stricter antenna
+  deck on neman_corr-15 flags one flop's input (``u_regs/acc_wdata[31]``) at a
+  cumulative ratio of 201.4 and no SRAM input. Nothing is above the 220 that
+  may stand (``runs/antenna_strict.rst``).
