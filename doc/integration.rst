@@ -11,8 +11,9 @@ constraints in :doc:`constraints`.
 Unless another run is named, every figure here belongs to release 1.3
 (commit 0546061). Its routed partition, run corr_channel-14, and its routed
 top, run neman_corr-15, were both built by one ``make signoff`` from a clean
-checkout with an empty build folder. What is still open is listed at the end. Coordinates are in um, with the origin at the
-block's southwest corner and the block in R0.
+checkout with an empty build folder. What is still open is listed at the
+end. Coordinates are in um, with the origin at the block's southwest corner
+and the block in R0.
 
 Outline and keep-outs
 ---------------------
@@ -396,8 +397,8 @@ run --release`` passed on the same layouts with 29 and 30 checks.
 ``signoff/pending`` holds two planned targets of the partition's clock tree
 that corr_channel-14 misses. ``make check-clock`` finds its flops and clock
 gates spread over 1.542 ns against the planned 0.35 ns, so ``make signoff``
-ends failed on that item, and the latest flop is clocked later than the
-planned 1.3 ns after ``clk`` (``partition_insertion``). Both lie inside the
+ends failed on that item, and the latest flop is clocked 1.785 ns after
+``clk`` against the planned 1.3 ns (``partition_insertion``). Both lie inside the
 partition's own tree, and the top's insertion and block skew meet their limits
 with them (see "Clocks").
 

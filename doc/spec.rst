@@ -588,9 +588,9 @@ are 23 bits wide. In ``shift`` mode ``scan_en`` = 1 and ``test_mode`` = 1.
 The chains are stitched in layout, after global placement, in serpentine
 order over 50 um bands of rows, so that neighbours in a chain are neighbours
 on the die. Each partition's 5,000 flops form four chains of 1,250. The top's
-core flops form four chains of 1,517, and the ``l1_clk``, ``l5_clk`` and
-``host_clk`` chains hold 120, 120 and 180 flops. No chain ends on a
-synchroniser's first stage. Every chain port gets a buffer at its pin.
+6,107 core flops form four chains of 1,526 or 1,527, and the ``l1_clk``,
+``l5_clk`` and ``host_clk`` chains hold 120, 120 and 180 flops. No chain ends
+on a synchroniser's first stage. Every chain port gets a buffer at its pin.
 
 In ``shift`` mode the chain ports are timed at 25 MHz with 16 ns on each side.
 In ``func`` mode ``scan_in`` keeps 40% of its chain clock's period, and setup
