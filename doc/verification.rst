@@ -239,27 +239,29 @@ Sign-off
 specification's limits. The partition is run whole, then the top.
 
 =========================  ==========================================================  ==================================================
-checks                     limit                                                       status (corr_channel-12, neman_corr-11)
+checks                     limit                                                       status (corr_channel-14, neman_corr-15)
 =========================  ==========================================================  ==================================================
-bench                      every run passes on the RTL                                 pass at both levels (CI)
-coverage                   90% of lines and of branches over all runs                  pass at both levels (CI): top 98.3% and 96.2%,
-                                                                                       channel 98.7% and 98.7%
-mutants                    26 of 30 drawn mutants caught, and 14 of 20 in control      pass at both levels (CI): top 27 and 18, channel
-                           logic                                                       27 and 19; survivors below
+bench                      every run passes on the RTL                                 pass at both levels, also in CI
+coverage                   90% of lines and of branches over all runs                  pass at both levels, also in CI: top 98.0% and
+                                                                                       96.0%, channel 98.7% and 98.7%
+mutants                    26 of 30 drawn mutants caught, and 14 of 20 in control      pass at both levels, also in CI: top 27 and 18,
+                           logic                                                       channel 27 and 19; survivors below
 gatesim                    every run passes on the synthesised and final netlists,     pass at both levels
                            from three random starts and from all ones
 size, equiv, rtl,          planned cells (35,000 partition, 27,000 top), final         pass at both levels
 structure                  netlist equal to the synthesised one and to the RTL
 crossings                  every crossing and asynchronous input has its scheme        pass at both levels
-slack                      ``func`` and ``shift`` at every corner, with extracted      pass: channel +0.116 ns setup, +0.073 ns hold; top
-                           parasitics and 5% derates                                   +0.145 ns setup, +0.062 ns hold (fast)
+slack                      ``func`` and ``shift`` at every corner, with extracted      pass: channel +0.087 ns setup, +0.075 ns hold; top
+                           parasitics and 5% derates                                   +0.372 ns setup, +0.111 ns hold (fast)
 clocks, electrical         trees, clock slew, port skew; slew, capacitance, fanout     pass at both levels
-sdc, constrained,          port budgets of :doc:`interface`, no unconstrained path,    pass at both levels; top 16 exceptions, all at
-exceptions                 every exception with its reason                             clock-domain crossings
+sdc, constrained,          port budgets of :doc:`interface`, no unconstrained path,    pass at both levels; top 16 exceptions (12 bounds
+exceptions                 every exception with its reason                             and hold cuts at crossings, 4 case analyses) and
+                                                                                       13,522 excepted endpoints, the channel 2
+                                                                                       exceptions and no excepted endpoint
 placement, macros, grid,   legal placement, every SRAM supply bar on the grid, clean   pass at both levels
 routing, antenna           routing and antennas
-power, ir                  static drop at most 1.0% in a partition and 2.0% at the     pass at both levels (0.098% in the partition,
-                           top                                                         0.217% at the top)
+power, ir                  static drop at most 1.0% in a partition and 2.0% at the     pass at both levels (0.073% in the partition,
+                           top                                                         0.305% at the top)
 drc, lvs                   the kit's decks, no waiver                                  pass at both levels; the top's DRC runs the main
                                                                                        rules, the partition's the extra ones too
 =========================  ==========================================================  ==================================================
@@ -280,10 +282,10 @@ power if no window were named. With that check in the run and no window,
 sign-off read 29.453 mW for the partition, where the same netlist had given
 16.617 mW on the run without it.
 
-The window gives 18.12 mW on the final netlist of corr_channel-12
-(``signoff run --only power``), of which 9.40 mW is clock and 1.01 mW the two
-SRAMs. In the idle-power check's workload, which runs the whole design on the
-top bench at the front end's rates (0.142 L1 and 0.356 L5 samples a cycle),
+The window gives 17.32 mW on the final netlist of corr_channel-14
+(sign-off's power check in release 1.3), of which 8.56 mW is clock and 1.01 mW
+the two SRAMs. In the idle-power check's workload, which runs the whole design
+on the top bench at the front end's rates (0.142 L1 and 0.356 L5 samples a cycle),
 the four partitions take 25.7 to 26.1 mW each, SRAMs included (OpenSTA
 ``report_power -instances`` on the partition instances with that check's
 activity and parasitics). The partition's sign-off figure is therefore lower
@@ -364,7 +366,7 @@ fail on a bad input, and a script that cannot run fails. While a target is
 unmet it stands in ``signoff/pending`` under a key of its own, with its figure.
 
 ========================  ==================================================  ==============================================
-check (``make check-``)   what it holds                                       result (corr_channel-12, neman_corr-11)
+check (``make check-``)   what it holds                                       result (corr_channel-14, neman_corr-15)
 ========================  ==================================================  ==============================================
 floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pass, 22 of 22; fails as it must on a channel
 (``channel-check``)       channel to :doc:`floorplan`: routing layers,        held to the west pin edge (CI)
@@ -381,33 +383,34 @@ floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pa
                           edges from the FIFO pop to each lag accumulator's   fails on a copy with one more register on
                           first change, equal over lags and channels, at      ``u_ch2``'s L1 samples (CI)
                           most 6
-``scan-shift``            Icarus on the layout netlists with models from the  pass: 23 chains, 26,488 scan flops, every one
-                          Liberty: each chain traced from ``scan_in`` to      on a chain, 0 mismatches after 3,098 shifts;
+``scan-shift``            Icarus on the layout netlists with models from the  pass: 23 chains, 26,527 scan flops, every one
+                          Liberty: each chain traced from ``scan_in`` to      on a chain, 0 mismatches after 3,118 shifts;
                           ``scan_out`` on one clock, every scan flop on a     fails on a channel netlist with one chain
                           chain, a random pattern out unchanged after its     broken
                           length, no unknown after the flush
-``clock``                 ``core_clk`` insertion to every flop and SRAM       neman_corr-11 with corr_channel-12, at
-                          (5.1 ns), skew block-wide (0.8 ns) and in the       fd5b90b: insertion 4.682 ns, block skew
-                          partition (0.5 ns), the planned partition tree's    0.688 ns, partition skew 0.374 ns, gate spread
-                          0.35 ns over flops and clock gates with each        1 ps, enable slack 2.48 to 4.30 ns; the stock
-                          SRAM's lead (0.4 ns), the six gates' spread         partition tree fails its 0.35 ns (1.488 ns)
-                          (150 ps), and the trunk report, which takes the     and the trunk report fails on the two clock
-                          partition's tree from the same run and admits no    diodes; the bad runs fail on a gate moved
-                          antenna diode on a clock net                        1 mm, on an SRAM clocked from ``clk``, and in
-                                                                              the trunk report on a spread limit of 0, an
-                                                                              added clock diode, a cut SPEF and a missing
-                                                                              database
+``clock``                 ``core_clk`` insertion to every flop and SRAM       fails on its partition item: flops and clock
+                          (5.1 ns), skew block-wide (0.8 ns) and in the       gates 0.243 to 1.785 ns after ``clk``, 1.542
+                          partition (0.5 ns), the planned partition tree's    ns against 0.35 ns (``signoff/pending``), with
+                          0.35 ns over flops and clock gates with each        flops and SRAMs within 0.351 ns and SRAM lead
+                          SRAM's lead (0.4 ns), the six gates' spread         0.004 and 0.028 ns. The top passes: insertion
+                          (150 ps), and the trunk report, which takes the     4.185 ns, block skew 0.552 ns, gate spread
+                          partition's tree from the same run and admits no    0 ps, enable slack 0.810 to 4.787 ns, and the
+                          antenna diode on a clock net                        trunk report finds no diode on a clock net.
+                                                                              The bad runs fail on a gate moved 1 mm, on an
+                                                                              SRAM clocked from ``clk``, and in the trunk
+                                                                              report on a spread limit of 0, an added clock
+                                                                              diode, a cut SPEF and a missing database
 ``scan-paths``            on the routed databases of both levels: each chain  pass at both levels (4 and 23 chains, 5,000
-                          head reaches its scan data input and each tail its  and 6,488 scan flops); fails on a top with an
+                          head reaches its scan data input and each tail its  and 6,527 scan flops); fails on a top with an
                           port through buffer-like cells only, each scan      AND gate on a chain head and on one with a
                           enable comes from ``scan_en``, and chain and flop   scan enable on a data net
                           counts match
-``utilisation``           placed cells and macros over the channel's core,    52.06%, pass; a copy padded to 55% fails
+``utilisation``           placed cells and macros over the channel's core,    52.46%, pass; a copy padded to 55% fails
                           fill and decap aside, 51.5% to 52.5%
 ``channel-widths``,       plain channels between stacked partitions at most   37.8 um, pass; each partition's region,
 ``partition-placement``   40 um; each partition's arm, orientation and pin    orientation and pin edge pass (23 of 23); a 45
-                          edge as :doc:`floorplan` gives                      um channel, a moved and a turned copy fail
-``idle-power``            standard-cell power of ``+test=idle`` against       14.1 of 145.0 mW, 9.7%, pass; fails with the
+                          edge as :doc:`floorplan` gives                      um channel and a turned copy fail
+``idle-power``            standard-cell power of ``+test=idle`` against       11.3 of 118.8 mW, 9.5%, pass; fails with the
                           ``+test=workload`` at the typical corner, with      workload's activity in place of the idle one
                           activity from the benches on the final netlists
                           and parasitics of both levels, at most 18%
@@ -415,8 +418,8 @@ floorplan check           ``flow/check_floorplan.tcl`` holds the placed       pa
                           partition's port context: the load on each output   tighter context
                           and the transition at each input at the top, slow
                           corner, with sign-off's extraction
-``flat-timing``           the top's and the channels' final netlists with     pass in all six sessions: worst setup +0.145
-                          their parasitics in one session per corner and      ns (func, slow), worst hold +0.062 ns (fast);
+``flat-timing``           the top's and the channels' final netlists with     pass in all six sessions: worst setup +0.372
+                          their parasitics in one session per corner and      ns (func, slow), worst hold +0.075 ns (fast);
                           mode, every driver annotated: no negative setup     fails as it must without one partition's
                           or hold slack                                       parasitics
 ``lags``                  the top bench built with ``LAGS = 32`` under        pass, 2 of 2 runs; fails on a copy of
