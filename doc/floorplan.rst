@@ -56,7 +56,7 @@ sized from the routed figures of corr_channel-7 (42,839 placed cells, 0.742 mm2,
 34 sites in width to 3,202 sites by 278 rows, and the outline to 1546.56 x
 1058.40 um (1,636,879 um2, inside the outline goal of 1,637,000 um2). Width
 grew rather than height, since the partition's height sets the top's side. On
-corr_channel-10 it is 52.06% utilised.
+corr_channel-14 it is 52.46% utilised.
 
 The top's side is no longer fixed by hand. ``flow/common/top_floorplan.tcl``
 reads the partition's abstract and applies the two arm rules above, and the
@@ -69,7 +69,7 @@ and the channels between partitions come out at 37.8 um.
 figure                          plan             layout
 ==============================  ===============  ==========================
 partition outline (um)          1250 x 855       1546.56 x 1058.40
-partition utilisation           52.3%            52.06% routed
+partition utilisation           52.3%            52.46% routed
 side S (um)                     2920             3594.72
 channels between partitions     at most 40 um    37.8 um
 L5 strip                        60 um            about 87 um
@@ -602,38 +602,39 @@ every partition's ``dft_valid`` output, from the busy flags of ``map_unit``,
 ``map_readout``, ``edge_est``, ``delay_loop`` and ``aid_in``, and from
 ``ASSIGN``. These paths are longer than the enable register's, the longest being
 ``u_ch0``'s ``dft_valid`` from the far arm to the hub. The trunk script places the logic cell between the gate
-and its register, and the trunk report follows the enable through it. The
-new paths have not been through layout yet.
+and its register, and the trunk report follows the enable through it.
 
 Built tree
 ~~~~~~~~~~
 
 The hub sits in the bend column 1.41 mm north of the ``core_clk`` pin
-(1797.4, 1406.4 um on neman_corr-9). The trunk is a line of sg13g2_buf_16 about
+(1797.4, 1406.4 um on neman_corr-15). The trunk is a line of sg13g2_buf_16 about
 230 um apart, and the six gates sit in one row at the hub with their enable
 registers in the row above (``maps`` and ``est`` shared one register, which
 synthesis merged, until the activity gating gave each its own). Each channel gate drives a line of buffers to its
 partition's ``clk`` pin, and the shorter lines are padded at the hub. The
 ungated, maps and estimator roots are padded so that their latest leaves land
-with the partitions'. After the tree, and again in the repair round from the
-extracted arrivals, early leaf nets get delay cells (729 leaf nets and 1,130
-cells in the round of neman_corr-9). The figures of the routed top, neman_corr-11
-with corr_channel-12, at the slow corner in ``func`` with sign-off's
-extraction, from ``make check-clock`` and ``make trunk-report``
-(``runs/trunk_neman_corr-11.txt``; the trunk report ran again on that
-database after its rule for antenna diodes changed, see below):
+with the partitions'. After the tree, clock nets over the fanout limit are
+split and early leaf nets get delay cells, and the repair round pads again from
+the extracted arrivals. On neman_corr-15 this placed 95 cells on the clock,
+44 in fanout splits and 48 delay cells after the tree and 3 delay cells in the
+repair round. The figures of release 1.3, neman_corr-15 with corr_channel-14, are
+taken at the slow corner in ``func`` with sign-off's extraction, from ``make
+check-clock`` and ``make trunk-report`` in its run of ``make signoff``
+(``runs/signoff_runs.rst``):
 
 ==========================================  ===========
 figure                                      ns
 ==========================================  ===========
-trunk, pin to the six gates' clock pins     0.871 to 0.872
-gate spread (limit 0.150)                   0.001
-partition's own tree, after ``clk``         1.945 to 2.319
-partition skew (limit 0.5)                  0.374
-top registers, earliest                     3.994
-latest leaf, insertion (limit 5.1)          4.682
-block skew (limit 0.8)                      0.688
-enable setup slack at the gates, func       2.483 to 4.302
+trunk, pin to the six gates' clock pins     0.877
+gate spread (limit 0.150)                   0.000
+partitions' ``clk`` pins                    2.238 to 2.400
+partition's own tree, after ``clk``         1.434 to 1.785
+partition skew (limit 0.5)                  0.351
+top registers, earliest                     3.633
+latest leaf, insertion (limit 5.1)          4.185
+block skew (limit 0.8)                      0.552
+enable setup slack at the gates, func       0.810 to 4.787
 ==========================================  ===========
 
 Both checks time a partition's leaves in one way, so that integration is given
@@ -644,33 +645,38 @@ first cell on the ``clk`` net. ``make check-clock`` and ``make trunk-report``
 both add that range to the arrival at each partition's ``clk`` pin. Until
 commit fd5b90b the trunk report added the tree of the partition's Liberty view
 instead, which is timed from an ideal edge, and read 4.610 ns of insertion and
-0.616 ns of block skew on neman_corr-11. It now reads 4.682 and 0.688 ns, as
-``make check-clock`` does. The trunk report repeats the figures at the fast
-corner and in ``shift``.
+0.616 ns of block skew on neman_corr-11, where ``make check-clock`` read 4.682
+and 0.688 ns. The two have given the same figures since. The trunk report
+repeats the figures at the fast corner and in ``shift``.
 
 The partition's run also lists its clock gates and its two SRAMs. The planned
 partition tree keeps its flops and clock gates within 0.35 ns of each other,
 and lets each SRAM's clock pin lead the earliest flop by up to 0.4 ns within
 the partition's 0.5 ns (PR-4 in :doc:`design_review`). The stock tree of
-corr_channel-12 spreads its flops and gates over 1.488 ns, because its gates
-sit halfway down the tree (0.831 to 1.778 ns after ``clk``), while its SRAMs
-trail the earliest flop by 0.138 ns.
+corr_channel-12 spread its flops and gates over 1.488 ns, because its gates
+sat halfway down the tree (0.831 to 1.778 ns after ``clk``). The planned tree
+of corr_channel-14 meets the flop and SRAM limits, but its leaf clock gates
+hang near the top of the tree, so flops and gates together miss the 0.35 ns
+("Partition spine" below). ``make check-clock`` fails on this item, which is
+listed in ``signoff/pending``.
 
 The trunk report also traces every load of the ``core_clk`` network, and a
 clock net may carry no antenna diode. On neman_corr-11 the repair round's
 antenna repair had left two (``ANTENNA_36`` and ``ANTENNA_138``), so the report
-fails there. Both were needless once routed, since ``check_antennas`` finds no
+failed there. Both were needless once routed, since ``check_antennas`` found no
 violation on either net without them, and ``ANTENNA_36`` hung 450 um from the
 only load its net kept after padding. The top's antenna repair now leaves clock
-nets alone (``flow/common/clock_antenna.tcl``). Clock nets route from Metal3
-up and take jumpers in global routing like any other net, and a diode that a
-repair puts on one is taken off again with the net's wire.
+nets alone (``flow/common/clock_antenna.tcl``), and the report finds no diode
+on a clock net of neman_corr-15. Clock nets route from Metal3 up and take
+jumpers in global routing like any other net, and a diode that a repair puts
+on one is taken off again with the net's wire.
 
-The trunk is slower than planned (0.87 against 0.6 ns), and the partitions'
-trees are longer (2.3 against 1.3 ns), so the insertion of 4.68 ns leaves
-0.42 ns to the limit. The enable registers are clocked at the common arrival
-of about 4.15 to 4.20 ns against 0.87 ns at the gates, so each enable loses
-3.3 ns of the cycle, and keeps at least 2.48 ns of setup slack.
+The trunk is slower than planned (0.877 against 0.6 ns), and the partitions'
+trees are longer (1.785 against 1.3 ns), so the insertion of 4.185 ns leaves
+0.915 ns to the limit. The enable registers are clocked at 3.650 to 3.790 ns
+against 0.877 ns at the gates, so each enable loses about 2.8 to 2.9 ns of the
+cycle. The channel enables keep at least 4.423 ns of setup slack, and the maps
+and estimator enables, which also take the wake terms, 0.929 and 0.810 ns.
 
 Every SRAM clock is taken from its tree up to 0.4 ns ahead of its logic, within
 the skew limits. For a 512x32 read of 6.7 ns this leaves
@@ -714,16 +720,19 @@ resistance, about 0.5 ns late. The ECO round pads once more from the
 extraction (``flow/corr_channel/eco_clock.tcl``).
 
 =======================================  =========  =================
-partition clock at the slow corner (ns)  plan       corr_channel-tree
+partition clock at the slow corner (ns)  plan       corr_channel-14
 =======================================  =========  =================
-first cell to each flop (insertion)      1.3        1.473 to 1.787
-spread over the flops                    0.35       0.314
-SRAM lead over the earliest flop         up to 0.4  0.020, 0.036
-spread with the SRAMs (limit 0.5)                   0.350
+first cell to each flop (insertion)      1.3        1.462 to 1.785
+first cell to each leaf clock gate                  0.243 to 1.234
+spread over the flops                               0.323
+spread over flops and clock gates        0.35       1.542
+SRAM lead over the earliest flop         up to 0.4  0.004, 0.028
+spread with the SRAMs (limit 0.5)                   0.351
 =======================================  =========  =================
 
 The figures are from ``make check-clock`` on sign-off's slow-corner extraction
-(``runs/partition_tree.rst``).
+in release 1.3. The first run of this tree, corr_channel-tree, is described in
+``runs/partition_tree.rst``.
 
 A gated flop is six stages from the pin (root, half, tap, gate, and the tree
 builder's root and leaf), and with fanouts of up to 8 and the wires of this
