@@ -5,8 +5,8 @@ Neman-CORR is timed from three files in ``constraints/``. ``corr_channel.sdc``
 constrains the partition and ``neman_corr.sdc`` the top level, which reads its
 scan ports from ``neman_corr_scan.sdc``. Each file serves both modes. Sign-off
 names the mode (``SIGNOFF_MODE`` is ``func`` or ``shift``), and the
-implementation flow reads the files without one. Figures come from the last
-full sign-off runs, corr_channel-8 and neman_corr-7, unless stated.
+implementation flow reads the files without one. Figures come from the
+sign-off runs corr_channel-8 and neman_corr-7 unless stated.
 
 Clocks and modes
 ----------------
@@ -149,13 +149,14 @@ crossing, and its only exceptions are its case analyses in ``shift``.
 Endpoint counts are sign-off's record at the slow corner, in each mode where
 the exception applies: rows 1 to 6 of neman_corr-7 (``runs/signoff_runs.rst``).
 Sign-off counts each command on its own, so a bound and its hold cut count the
-same endpoints twice. On neman_corr-11 its total is 13,722 excepted
-endpoints (rows 1 to 6). Case analysis is not in that record. For it we give
-the pins that it holds, counted by us on the neman_corr-7 database (one STA
-session at the slow corner, with the files read as the flow reads them) and by
-tracing the corr_channel-8 netlist through buffers, antenna diodes left out.
-corr_channel-8 records 2 exceptions and no excepted endpoints. The same STA
-session gives the endpoints of row 7, which sign-off never reads.
+same endpoints twice. On neman_corr-15 (release 1.3) its total is 13,522
+excepted endpoints (rows 1 to 6). Case analysis is not in that record. For it
+we give the pins that it holds, counted by us on the neman_corr-7 database (one
+STA session at the slow corner, with the files read as the flow reads them) and
+by tracing the corr_channel-8 netlist through buffers, antenna diodes left out.
+corr_channel-8 and corr_channel-14 record 2 exceptions and no excepted
+endpoints. The same STA session gives the endpoints of row 7, which sign-off
+never reads.
 
 Exceptions at a crossing (all in ``neman_corr.sdc``):
 
