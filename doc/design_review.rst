@@ -260,7 +260,8 @@ behind it yet; those are work for the first full layout pass.
        corner and the ``workload`` and ``idle`` activity), with a target of
        at most 130.5 mW. Sign-off's figure is recorded before and after.
      - ``make check-idle-power`` and ``make power-breakdown`` on release 1.2
-       and on neman_corr-14, in ``runs/power_breakdown.rst``
+       and on neman_corr-14, in ``runs/power_breakdown.rst``, and in release
+       1.3's run of ``make signoff``
    * - PR-6
      - minor
      - The locked benches predate the gating and never steer traffic to the
