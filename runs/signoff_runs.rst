@@ -52,7 +52,7 @@ figure                   corr_channel-14                      neman_corr-15
 =======================  ===================================  ===================================
 setup, hold (ns)         +0.087, +0.075                       +0.372, +0.111
 timed endpoints          35,521                               40,128
-exceptions, excepted     2, 0                                 16, 13,522 (all at crossings)
+exceptions, excepted     2, 0                                 16, 13,522
 power (recorded)         17.321 mW                            84.942 mW
 cell area                748,230 um2                          770,700 um2
 wire length              2.10 m                               3.21 m
