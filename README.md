@@ -67,8 +67,9 @@ The release in figures:
 - The stricter antenna deck flags one flop's input at a ratio of 201.4, under
   the 220 that may stand (`runs/antenna_strict.rst`).
 - The function checks (`make ci-top-function`: lock, design, 18 bench items,
-  coverage, mutants) and `make ci-rtl-checks` pass; the CI dry run passed at
-  `1a99be5`, whose sources and flow are those of the release.
+  coverage, mutants) and `make ci-rtl-checks` pass, and `.ci/run` passed in a
+  fresh clone of `939ece0` (the release's sources with its run record) with
+  an empty home folder, in 16 min 23 s.
 
 The open items are listed in `signoff/pending`.
 
